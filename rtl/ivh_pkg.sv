@@ -3,6 +3,12 @@ package ivh_pkg;
 
   // SIZING
   localparam int AGENT_QUEUE_DEPTH = 16;  // planned 16, accepted 8 to 24
+  // An invalidation loaded into the stop register at edge t is written at t+1,
+  // goes to the link register at the same edge and transfers at t+2. Its
+  // acknowledge is sampled at t+2+AGENT_QUEUE_DEPTH at the latest and retires
+  // it one edge later, so at one invalidation a cycle AGENT_QUEUE_DEPTH+2
+  // entries are valid. A load needs the count plus the pending write to stay
+  // below TABLE_DEPTH, which takes AGENT_QUEUE_DEPTH+4 entries.
   localparam int TABLE_SLACK = 4;         // pipeline entries beyond the agent's depth
   localparam int TABLE_DEPTH = AGENT_QUEUE_DEPTH + TABLE_SLACK;
 
@@ -13,6 +19,9 @@ package ivh_pkg;
   localparam int PAYLOAD_WIDTH = 79;
   localparam int LINE_WIDTH = 46;           // line address is payload[45:0]
   localparam int TOKEN_DRAIN_BIT = 16;      // payload bit that marks the drain token
+  localparam int TOKEN_FIELD_WIDTH = TOKEN_DRAIN_BIT + 1;  // tag and drain bit kept by a parked token
+  localparam int STOP_WIDTH = $clog2(STOPS);
+  localparam int WINDOW_COUNT_WIDTH = $clog2(STOPS * WINDOW_CYCLES);
 
   // PORT FORMATS
   localparam int INGRESS_WIDTH = 128;
@@ -25,6 +34,7 @@ package ivh_pkg;
 
   // TIMEOUTS AND SEQUENCES
   localparam int ACK_TIMEOUT_CYCLES = 1024;
+  localparam int ACK_TIMER_WIDTH = $clog2(ACK_TIMEOUT_CYCLES);
   localparam int WAKE_RESET_CYCLES = 8;
 
   // HOME QUEUES
