@@ -6,7 +6,7 @@ in one global order and sends each round a one-way ring of eight stops, one
 stop per caching agent. This note gives what is seen at the ports and the
 registers, cycle by cycle where it matters, so that a testbench can be
 written from it alone. The pipeline and the floorplan behind it are in the
-plan (doc/plan.rst).
+Bombarral-IVH plan.
 
 All times are in cycles of ``clk`` unless a clock is named. An *edge* is a
 rising edge of ``clk``. A valid/ready transfer happens at an edge where both
@@ -125,7 +125,7 @@ Ports of ``ivh_top``
      - scan chains (see Test)
 
 ``l3_in_data`` and ``l3_out_data`` are listed bit by bit, in pin order, in
-doc/l3_pin_order.rst.
+the L3 crossing bus pin order.
 
 Message formats
 ---------------
@@ -192,7 +192,9 @@ Ring flit (inside the design, between stops)
    ``valid``, ``token``, ``seq[15:0]`` and ``payload[78:0]``, 97 bits. An
    invalidation carries its number and payload. A token carries its stamp in
    ``seq`` and the sync tag in ``payload[15:0]``, and ``payload[16]`` is set
-   for the internal drain token, which never reaches the completion port.
+   for the internal drain token, which never reaches the completion port. The
+   other payload bits of a token are not carried by a parked token and have
+   no meaning.
 
 Normal operation
 ----------------
@@ -244,8 +246,10 @@ Sync and completion
 
 Sequence order
    Number a is at or before number b when the 16-bit difference b - a,
-   read as a signed number, is zero or positive. The design holds fewer than
-   32768 invalidations outstanding, so the order is never ambiguous.
+   read as a signed number, is zero or positive. The home node stops taking
+   invalidations while the oldest waiting sync's stamp lies 16384 numbers
+   behind the next number, so every compared pair lies within half the range
+   and the order is never ambiguous.
 
 Figures the testbench measures
 ------------------------------
@@ -259,7 +263,7 @@ Return latency
 Throughput
    With ``completion_ready`` and every ``agent<s>_inv_ready`` high, every
    agent enabled and acknowledging each invalidation no more than
-   ``AGENT_QUEUE_DEPTH`` (16) edges after its link transfer, and ingress
+   ``AGENT_QUEUE_DEPTH`` (24) edges after its link transfer, and ingress
    offering an invalidation every cycle, the ingress accepts one
    invalidation at every edge. ``invalidations_per_kcycle`` is counted over
    a window of at least 2000 cycles that opens at the edge where the first
@@ -337,7 +341,8 @@ and a write to it has no effect.
      - ``LOCAL_ACK_COUNT``
      - RO
      - 0
-     - [15:0] invalidations acknowledged by the home node (wraps)
+     - [15:0] invalidations acknowledged by the home node, including those
+       on the ring at a rail loss (wraps)
    * - 0x24
      - ``INGRESS_ERROR``
      - W1C
@@ -403,8 +408,10 @@ the testbench must accept either, and must still see every sync complete.
 Integration rules
    * ``ring_power_good`` falls at least 8 cycles before VDD_RING leaves its
      range. Until then the tile outputs are defined.
-   * Firmware sets ``CONTROL.ISOLATE`` and waits for state OFF before the
-     rail is switched off on purpose.
+   * Before firmware sets ``CONTROL.ISOLATE``, every agent has given up its
+     lines and had its enable cleared, because in OFF the home node
+     acknowledges invalidations without asking any agent. Firmware then waits
+     for state OFF before the rail is switched off on purpose.
    * Agents may cache lines only while ``POWER_STATUS`` reads ON and their
      agent enable is set.
    * Before firmware clears an agent's enable, that agent stops caching,
@@ -436,7 +443,9 @@ while the logic behind it is in reset: ``ingress_ready``,
    invalidations and pending acknowledges while ``rst_n`` is low, and must
    send no acknowledge for them after it rises. The L3 bus is not touched. A
    register access waits until the ``clk`` domain is out of reset, and is
-   then carried out on the reset values. After ``rst_n`` rises the ring
+   then carried out on the reset values. An access that was carried out just
+   before ``rst_n`` but not yet acknowledged is carried out again after it,
+   on the reset values. After ``rst_n`` rises the ring
    powers up as from OFF, and ``ingress_ready`` rises at the end of WAKING.
 
 ``cfg_rst_n``
@@ -480,9 +489,10 @@ Requests that meet
    * - Ingress during OFF
      - Accepted and acknowledged by the home node.
    * - A released token and traffic on a full ring
-     - The token keeps its priority from the start of its stop's window until
-       it re-enters, so it re-enters within 8 windows of 16 cycles of its
-       release whatever the acknowledge pattern.
+     - The token gets priority at the start of its stop's next window, within
+       8 windows of 16 cycles of its release, and keeps it until it enters the
+       ring at the next load of the stop register, whatever the acknowledge
+       pattern.
 
 Test
 ----

@@ -2,7 +2,7 @@
 package ivh_pkg;
 
   // SIZING
-  localparam int AGENT_QUEUE_DEPTH = 16;  // planned 16, accepted 8 to 24
+  localparam int AGENT_QUEUE_DEPTH = 24;  // nearest the planned tile size, see the plan
   // An invalidation loaded into the stop register at edge t is written at t+1,
   // goes to the link register at the same edge and transfers at t+2. Its
   // acknowledge is sampled at t+2+AGENT_QUEUE_DEPTH at the latest and retires

@@ -20,6 +20,7 @@ module ivh_sequencer
   // injection register
   input  logic                        inject_free,
   input  logic                        token_pending,
+  input  logic [SEQ_WIDTH-1:0]        token_stamp,
   output logic                        inject_load,
   output logic                        inject_token,
   output logic [SEQ_WIDTH-1:0]        inject_seq,
@@ -37,6 +38,7 @@ module ivh_sequencer
 );
 
   localparam int INDEX_WIDTH = $clog2(SYNC_QUEUE_DEPTH);
+  localparam logic [SEQ_WIDTH-1:0] STAMP_WINDOW = SEQ_WIDTH'(1 << (SEQ_WIDTH - 2));
 
   logic [SEQ_WIDTH-1:0]        last_seq;
   logic [SEQ_WIDTH-1:0]        sync_tag;
@@ -58,6 +60,9 @@ module ivh_sequencer
   logic [INDEX_WIDTH-1:0]      queue_read;
   logic [INDEX_WIDTH-1:0]      queue_write;
   logic [INDEX_WIDTH:0]        queue_count;
+  logic [SEQ_WIDTH-1:0]        oldest_stamp;
+  logic [SEQ_WIDTH-1:0]        stamp_distance;
+  logic                        number_hold;
 
   // A sync is stamped with the last number issued, 16'hFFFF before the first.
   assign last_seq = next_seq - 1'b1;
@@ -74,7 +79,7 @@ module ivh_sequencer
   assign queue_inject = token_slot & ~queue_empty;
   assign sync_bypass = token_slot & queue_empty & head_sync;
   assign drain_inject = draining & inject_enable & inject_free & ~token_pending & queue_empty & ~head_valid;
-  assign inv_inject = head_inv & inject_enable & inject_free & ~queue_inject;
+  assign inv_inject = head_inv & inject_enable & inject_free & ~queue_inject & ~number_hold;
 
   assign inject_load = queue_inject | sync_bypass | drain_inject | inv_inject;
   assign inject_token = ~inv_inject;
@@ -93,7 +98,7 @@ module ivh_sequencer
   // SKID HEAD
   // Invalidations are acknowledged here only in OFF. In WAKING and in the
   // cycle of a rail loss they wait in the skid.
-  assign local_ack = head_inv & power_off;
+  assign local_ack = head_inv & power_off & ~number_hold;
   assign queue_push = head_sync & ~sync_bypass & ~queue_full;
   assign head_pop = head_reserved | inv_inject | local_ack | sync_bypass | queue_push;
   assign reserved_seen = head_reserved;
@@ -104,6 +109,21 @@ module ivh_sequencer
       next_seq <= '0;
     end else if (inv_inject | local_ack) begin
       next_seq <= next_seq + 1'b1;
+    end
+  end
+
+  // NUMBER WINDOW
+  // Numbering pauses while the oldest waiting stamp lies a quarter of the
+  // range behind the next number. Every compare of two numbers in the ring
+  // then spans less than half the range, so its sign is exact.
+  assign oldest_stamp = token_pending ? token_stamp : queue_head[COMPLETION_WIDTH-1 -: SEQ_WIDTH];
+  assign stamp_distance = next_seq - oldest_stamp;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      number_hold <= 1'b0;
+    end else begin
+      number_hold <= (token_pending | ~queue_empty) & (stamp_distance >= STAMP_WINDOW);
     end
   end
 

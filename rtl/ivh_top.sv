@@ -170,6 +170,7 @@ module ivh_top
   // SEQUENCER
   logic                        inject_free;
   logic                        token_pending;
+  logic [SEQ_WIDTH-1:0]        token_stamp;
   logic                        inject_load;
   logic                        inject_token;
   logic [SEQ_WIDTH-1:0]        inject_seq;
@@ -194,6 +195,7 @@ module ivh_top
     .inject_enable   (inject_enable),
     .inject_free     (inject_free),
     .token_pending   (token_pending),
+    .token_stamp     (token_stamp),
     .inject_load     (inject_load),
     .inject_token    (inject_token),
     .inject_seq      (inject_seq),
@@ -254,6 +256,8 @@ module ivh_top
     .ring_count      (ring_count),
     .local_ack_count (local_ack_count)
   );
+
+  assign token_stamp = token_completion[COMPLETION_WIDTH-1 -: SEQ_WIDTH];
 
   // COMPLETION
   ivh_completion u_completion (

@@ -20,3 +20,64 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis, so the RTL ties scan_out low"
+
+# Port budgets of the hardened tile, derived from the ring hop and the top's
+# agent budget (see the constraints document).
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 0.4318]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "agent_inv_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "agent_ack_*"
+modes = ["func"]
+input_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "agent_enable"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "tile_reset"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "stop_id*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "ack_*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

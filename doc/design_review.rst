@@ -1,0 +1,194 @@
+Bombarral-IVH design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who worked concrete cases through it (R1 to R15). A second review of the
+plan added five cases (C1 to C5). Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Runs of the testbench are named by their ``+test=`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A sync on an idle ring reached ``completion_valid`` at edge 12, since
+       the completion queue added a register after the return register.
+     - serious
+     - A returning token drives the completion port from the return register
+       when the queue is empty, which gives 11. The figure comes from an
+       idle ring only.
+     - ``test=latency``, goal ``bench_return_cycles``
+   * - R2
+     - The agent link had no room for the sequence number and match flag
+       (96 + 16 + 1 = 113 bits).
+     - serious
+     - The flit is the match flag, ``seq[15:0]`` and a 79-bit payload, and a
+       table entry stores exactly that flit.
+     - Interface formats. Every run checks each delivered flit's number,
+       payload and flag.
+   * - R3
+     - A skid reload and a hold gave three sources plus a feedback
+       multiplexer, two select levels in the hop, because ASAP7 has no
+       enable flip-flop.
+     - minor
+     - One AND-OR level from registered one-hot selects, reset folded into
+       the selects, hold by the stop register's clock gate.
+     - Placed timing of the hop path, not run yet
+   * - R4
+     - Identical hardened tiles had no stop number, so priority could not
+       rotate.
+     - minor
+     - ``stop_id[2:0]`` pins tied in the top.
+     - ``test=park`` (a token parked at each stop in turn)
+   * - R5
+     - With one token and an in-order skid, each sync blocked ingress for a
+       token round trip. 64 invalidations and a sync, repeated, gave about
+       450 a kilocycle.
+     - minor
+     - Syncs are stamped and queued, and later invalidations pass them.
+     - ``test=sync`` (a sync every 64 invalidations at full rate, syncs
+       passed by later invalidations). Ingress stalls are printed there, not
+       checked.
+   * - R6
+     - A rail loss started a drain that could never end (token parked behind
+       an unacknowledged invalidation), and unknowns reached the home node
+       through open clamps while the fall was synchronized.
+     - serious
+     - A synchronized fall goes to OFF at the next edge with no drain,
+       counts the ring as acknowledged and completes the token from its home
+       copy. ``ring_power_good`` must fall at least 8 cycles before the rail
+       leaves its range.
+     - ``test=power`` (unplanned rail loss with a token parked at stop 6).
+       Four-state power-cycle simulation of the final netlists, not built yet
+   * - R7
+     - After ``rst_n`` alone a stale acknowledge retired a new entry and a
+       sync completed while the agent held the line. A down agent never
+       acknowledged and the ring stopped.
+     - serious
+     - Only an acknowledge equal to the oldest delivered entry's number
+       retires it, others set ``ACK_ERROR``. An acknowledge timeout flag. A
+       per-stop agent enable under which the stop retires its own entries.
+     - ``test=acks``, ``test=random``
+   * - R8
+     - The crossing bus was reset with the hub, so three cycles of ``rst_n``
+       replaced three L3 words with zeros.
+     - serious
+     - The 544 bus flip-flops have no reset.
+     - Every run checks the L3 stream at every edge, ``test=resets`` through
+       each reset alone.
+   * - R9
+     - A token could not be released by an empty table, and a magnitude
+       compare let a token pass six unacknowledged invalidations at the
+       sequence wrap.
+     - serious
+     - Park while the head is at or before the stamp by the sign of the
+       16-bit difference, including an entry written in the same cycle. An
+       empty table releases.
+     - Murphi message model with two-bit numbers, ``test=wrap``
+   * - R10
+     - ``cfg_rst_n`` alone returned level-crossing control bits to their
+       reset values and could power the ring down with agents up.
+     - serious
+     - All control state is in the ``clk`` domain and each access crosses as
+       one handshake event. An isolate request stops ingress before its drain
+       token.
+     - ``test=resets`` (``cfg_rst_n`` alone during a storm)
+   * - R11
+     - Ring hops failed hold at FF at 100 ps skew. The shortest hop has about
+       70 ps after derate against 112 ps needed, and the neighbour skews round
+       a closed ring sum to zero.
+     - serious
+     - At most 40 ps between the two ends of every hop, matched tree
+       branches, hold delay inside the tiles.
+     - Flat timing and skew script at FF, not built yet
+   * - R12
+     - Only the spine row carried VSS, so the ground drop came out several
+       times the rail's.
+     - serious
+     - VSS alternates with VDD_RING over the tile rows and with VDD over the
+       spine, bumps are counted from storm current, and the 1.8% share holds
+       for VSS too.
+     - ``signoff`` IR on every supply net, not run yet
+   * - R13
+     - The locked cell counts were twice the estimates.
+     - serious
+     - Not changed. The locked count is the ceiling of the synthesis size
+       check, set at twice the estimate on purpose because settings alone
+       move the count by half. The planned size is tracked separately and
+       ``AGENT_QUEUE_DEPTH`` is set from it.
+     - Cell count of the first synthesis, not run yet
+   * - R14
+     - Both goals were read from the storm at zero margin. Counting from the
+       first accept to the last return gave 998.9 a kilocycle.
+     - minor
+     - The throughput window is defined (steady state, after the first
+       return, no syncs) and the storm prints only that figure. Return
+       latency comes from an idle run.
+     - ``test=storm``, goal ``bench_invalidations_per_kcycle``
+   * - R15
+     - The hop budget counted too little wire. Ring input and output are on
+       opposite tile edges, so a hop is about 100 um, and three hops run
+       beyond the tile rows.
+     - minor
+     - The budget counts about 100 um of buffered wire, and the stop 3 to
+       stop 4 hop runs vertically east of the tiles.
+     - Placed timing of every hop, not run yet
+   * - C1
+     - Ingress saturated and agent 2 acknowledging once every 32 cycles.
+       Stop 1's register loads only at cycles 4, 36, 68 and 100 of the
+       rotation and never in stop 1's window (16 to 31), so a releasable
+       token at stop 1 never enters.
+     - serious
+     - A releasable token keeps priority from the start of its stop's
+       window until it enters.
+     - ``test=park`` (acknowledge periods of 32, 64 and 128 cycles at every
+       stop)
+   * - C2
+     - Agent 3 holds line A and its enable is cleared. An invalidation of A
+       and a sync follow, stop 3 acknowledges its own entry and the sync
+       completes while agent 3 can still read or write back A.
+     - serious
+     - No design change. Rule: an agent stops caching, gives up every line
+       and acknowledges everything delivered before its enable is cleared,
+       keeps answering until the enable reads clear, and caches only while
+       the power state reads ON and its enable is set.
+     - A rule on the agents, not visible at the ports. ``test=acks`` checks
+       that a stop with its enable clear delivers nothing, ignores
+       acknowledges and lets tokens pass.
+   * - C3
+     - Isolate set and the ring off, then the rail rises. Ingress was held
+       until injection resumed, but firmware needs an invalidation from this
+       slice before it can clear the isolate bit, so the slice hangs.
+     - serious
+     - OFF goes to WAKING only with the rail good and the isolate bit clear,
+       and ingress is held only in WAKING and DRAINING. OFF keeps
+       acknowledging locally.
+     - ``test=power`` (rail falls and rises with the isolate bit set, and
+       ``ingress_ready`` must stay high)
+   * - C4
+     - Invalidations 0 to 5 are delivered to agent 2 and unacknowledged when
+       ``rst_n`` is pulsed alone. Invalidation B is numbered 0 again and a
+       sync follows. Agent 2's old acknowledge of 0 retires B and releases
+       the token before B is invalidated.
+     - serious
+     - No design change. Rule: every agent discards its queued invalidations
+       and pending acknowledges while ``rst_n`` is asserted, and ``rst_n``
+       has a minimum length, both given in the interface.
+     - ``test=resets`` (``rst_n`` alone in mid-traffic, agent models
+       discarding with the reset)
+   * - C5
+     - A scan or event output of stop 4, at the east end, is clamped near
+       its destination about 300 um west. Repair puts VDD buffers in front of
+       the clamp, and with the ring off their inputs float and draw crowbar
+       current. Four-state simulation, timing and LVS all pass.
+     - serious
+     - Every clamp is placed beside its tile pin with ``dont_touch`` on the
+       net between them. A netlist check confirms that tile outputs drive
+       only tile inputs or clamp data pins.
+     - Clamp placement and the netlist check, not built yet
