@@ -416,8 +416,12 @@ Integration rules
      agent enable is set.
    * Before firmware clears an agent's enable, that agent stops caching,
      gives up every line and acknowledges everything delivered to it. It
-     keeps answering until the enable reads clear. The enable is set again
-     before the agent caches anything.
+     keeps answering until the enable reads clear. Once it reads clear, the
+     agent sends no acknowledge for anything delivered before. The enable is
+     set again before the agent caches anything.
+   * Once the power state leaves ON, every agent drops what it holds and
+     everything it owes, and sends no acknowledge for it later. This is the
+     rule of ``rst_n`` (see Resets) applied to a drain and a rail loss.
 
 Agent enable
    With its enable clear, a stop delivers nothing, retires everything in
@@ -489,10 +493,10 @@ Requests that meet
    * - Ingress during OFF
      - Accepted and acknowledged by the home node.
    * - A released token and traffic on a full ring
-     - The token gets priority at the start of its stop's next window, within
-       8 windows of 16 cycles of its release, and keeps it until it enters the
-       ring at the next load of the stop register, whatever the acknowledge
-       pattern.
+     - The token gets priority from the first cycle of its stop's window in
+       which it is releasable, and keeps it until it enters the ring at the
+       next load of the stop register. It re-enters within 112 cycles in
+       which the downstream stop is ready. It never waits for table room.
 
 Test
 ----

@@ -53,10 +53,12 @@ module ivh_stop_ring
 
   // STOP REGISTER
   // A token that parks is not offered, and it leaves for the park register.
-  // Without table room the register is vacated but takes no new flit.
+  // Without table room the register is vacated but takes no new flit from
+  // the ring. A parked token re-enters whatever the table holds, because the
+  // room it would wait for depends on acknowledges of later invalidations.
   assign ring_out_valid = stop_valid && !park_now;
   assign stop_free = !ring_out_valid || ring_out_ready;
-  assign stop_take = stop_free && table_room;
+  assign stop_take = stop_free && (table_room || select_park);
   assign park_take = select_park && stop_take;
 
   ivh_clock_gate u_stop_gate (
@@ -70,7 +72,7 @@ module ivh_stop_ring
     if (tile_reset) begin
       stop_valid <= 1'b0;
     end else begin
-      stop_valid <= table_room && ((select_up && ring_in_valid) || select_skid || select_park);
+      stop_valid <= (table_room && ((select_up && ring_in_valid) || select_skid)) || select_park;
     end
   end
 
