@@ -17,6 +17,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 -include model/model.mk
 -include flow/synth.mk
 -include flow/pnr.mk
+-include scripts/checks.mk
 
 .PHONY: all
 all: place

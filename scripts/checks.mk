@@ -1,0 +1,98 @@
+# PROJECT CHECKS
+# The checks that the sign-off command leaves to the project. They read the
+# final stage unless CHECK_STAGE names an earlier one (3_place, 4_cts,
+# 5_route), whose netlists and estimated parasitics are then written from the
+# databases under build/checks/<stage>/. Each check prints FIGURE lines and
+# keeps its output in build/checks/<stage>/<check>.txt.
+
+CHECK_STAGE ?= 6_final
+CHECK_DIR := $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_PYTHON ?= python3
+CHECK_TILE_DB := $(BUILD)/ivh_tile/$(CHECK_STAGE).odb
+CHECK_TOP_DB := $(BUILD)/ivh_top/$(CHECK_STAGE).odb
+CHECK_TILE_CHAINS := $(BUILD)/ivh_tile/reports/scan_chains.txt
+CHECK_TOP_CHAINS := $(BUILD)/ivh_top/reports/scan_chains.txt
+check_log = set -o pipefail; mkdir -p $(CHECK_DIR); $(1) 2>&1 | tee $(CHECK_DIR)/$(2).txt
+
+# Extracted parasitics of the final stage, one file a corner.
+CHECK_SPEF_TILE ?= $(BUILD)/ivh_tile/6_final_{corner}.spef
+CHECK_SPEF_TOP ?= $(BUILD)/ivh_top/6_final_{corner}.spef
+
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_TILE_NETLIST := $(BUILD)/ivh_tile/6_final.v
+CHECK_TOP_NETLIST := $(BUILD)/ivh_top/6_final.v
+FLAT_PARASITIC_FILES := $(subst {corner},ss,$(CHECK_SPEF_TILE) $(CHECK_SPEF_TOP)) \
+  $(subst {corner},ff,$(CHECK_SPEF_TILE) $(CHECK_SPEF_TOP))
+FLAT_PARASITICS := --tile-spef '$(CHECK_SPEF_TILE)' --top-spef '$(CHECK_SPEF_TOP)'
+else
+CHECK_TILE_NETLIST := $(CHECK_DIR)/ivh_tile.v
+CHECK_TOP_NETLIST := $(CHECK_DIR)/ivh_top.v
+FLAT_PARASITIC_FILES := $(CHECK_DIR)/ivh_tile.spef $(CHECK_DIR)/ivh_top.spef
+FLAT_PARASITICS := --tile-spef $(CHECK_DIR)/ivh_tile.spef --top-spef $(CHECK_DIR)/ivh_top.spef --estimated
+endif
+ifeq ($(CHECK_STAGE),3_place)
+FLAT_PARASITICS += --ideal-clocks
+endif
+
+# Netlists and estimated parasitics of a stage without its own.
+$(CHECK_DIR)/%.v: $(BUILD)/%/$(CHECK_STAGE).odb $(call stamp,checks_netlist,scripts/write_netlist.tcl)
+	mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(OPENROAD_TCL) scripts/write_netlist.tcl > $(@D)/$*.netlist.log 2>&1
+
+$(CHECK_DIR)/%.spef: $(BUILD)/%/$(CHECK_STAGE).odb $(TILE_VIEWS)/ivh_tile.lef \
+    $(call stamp,checks_spef,scripts/estimate_spef.tcl $(PLATFORM_SCRIPTS))
+	mkdir -p $(@D)
+	CORNER=SS MACRO_LIBS_SS=$(TILE_VIEWS)/ivh_tile_ss.lib INPUT_DB=$< OUTPUT_SPEF=$@ \
+	  $(OPENROAD_TCL) scripts/estimate_spef.tcl > $(@D)/$*.spef.log 2>&1
+
+CHECK_NETLISTS := $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+SIM_SCRIPTS := scripts/gate_sim.py scripts/xsim_top.vh
+
+.PHONY: checks check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets checks-bad
+checks: check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets
+
+check-scan: $(CHECK_NETLISTS) $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS)
+	$(call check_log,$(CHECK_PYTHON) scripts/scan_shift_sim.py --level tile --netlist $(CHECK_TILE_NETLIST) \
+	  --chains $(CHECK_TILE_CHAINS) --work $(CHECK_DIR)/scan_tile,scan_tile)
+	$(call check_log,$(CHECK_PYTHON) scripts/scan_shift_sim.py --level top --netlist $(CHECK_TOP_NETLIST) \
+	  --chains $(CHECK_TOP_CHAINS) --tile-netlist $(CHECK_TILE_NETLIST) --tile-chains $(CHECK_TILE_CHAINS) \
+	  --work $(CHECK_DIR)/scan_top,scan_top)
+
+check-xreset: $(CHECK_NETLISTS)
+	$(call check_log,$(CHECK_PYTHON) scripts/reset_xsim.py --netlist $(CHECK_TOP_NETLIST) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --work $(CHECK_DIR)/reset_xsim,reset_xsim)
+
+check-power-cycle: $(CHECK_NETLISTS)
+	$(call check_log,$(CHECK_PYTHON) scripts/power_cycle_xsim.py --netlist $(CHECK_TOP_NETLIST) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --work $(CHECK_DIR)/power_cycle_xsim,power_cycle_xsim)
+
+check-flat-timing: $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES)
+	$(call check_log,$(CHECK_PYTHON) scripts/flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) $(FLAT_PARASITICS) --jobs $(THREADS) \
+	  --work $(CHECK_DIR)/flat_timing,flat_timing)
+
+check-clamps: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DB)
+	$(call check_log,$(OPENROAD_PY) scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --database $(CHECK_TOP_DB),clamps)
+
+check-targets: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+	$(call check_log,$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) \
+	  --top-database $(CHECK_TOP_DB),targets)
+
+# SEEN TO FAIL
+# Each check must reject its bad input with exit status 1.
+CHECK_BAD_DIR := $(BUILD)/checks/bad
+checks-bad: $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+	$(CHECK_PYTHON) scripts/scan_shift_sim.py --level tile --netlist $(CHECK_TILE_NETLIST) \
+	  --chains tests/cases/scan_chains_wrong_length.txt --work $(CHECK_BAD_DIR)/scan; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/reset_xsim.py --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --force tests/cases/reset_xsim_tile_reset_stuck.txt --work $(CHECK_BAD_DIR)/reset_xsim; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/power_cycle_xsim.py --netlist $(CHECK_TOP_NETLIST) \
+	  --tile-netlist $(CHECK_TILE_NETLIST) --x-delay 0 --work $(CHECK_BAD_DIR)/power_cycle_xsim; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  $(filter-out --ideal-clocks,$(FLAT_PARASITICS)) --ideal-clocks --modes func --corners SS \
+	  --extra-sdc tests/cases/flat_timing_tile3_late.sdc --work $(CHECK_BAD_DIR)/flat_timing; test $$? -eq 1
+	$(OPENROAD_PY) scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --database $(CHECK_TOP_DB) --max-distance-um 0.1; test $$? -eq 1
+	$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) --top-database $(CHECK_TOP_DB) \
+	  --slvt-max-pct 0.1; test $$? -eq 1
