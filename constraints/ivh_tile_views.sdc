@@ -22,6 +22,11 @@ set_input_delay {*}$core -min -40 $ring_inputs
 set_output_delay {*}$core -max 500 $ring_outputs
 set_output_delay {*}$core -min 0 $ring_outputs
 
+# The valid bit passes the park compare in the sending tile but only the skid
+# and select logic in the receiving one, so its hop is split 561.8, 30 and 230.
+set_input_delay {*}$core -max 631.8 [get_ports ring_in_valid]
+set_output_delay {*}$core -max 300 [get_ports ring_out_valid]
+
 # Agent link and acknowledge
 set_input_delay {*}$core -max 475 $agent_inputs
 set_input_delay {*}$core -min -40 $agent_inputs

@@ -160,6 +160,13 @@ Ring hop
    ``ring_in_ready`` and ``ring_out_ready``, which cross the same channel
    backwards.
 
+   The valid bit is split differently. In the sending tile it passes the
+   park compare after the stop register, and in the receiving tile it only
+   reaches the skid enable, the ready flop and the select flops (159 ps at
+   synthesis). It gets 561.8 ps in the sending tile, 30 in the channel and
+   230 in the receiving tile, so ``ring_out_valid`` has ``-max`` 300 and
+   ``ring_in_valid`` has ``-max`` 40 + 561.8 + 30 = 631.8.
+
 Agent link
    The top's port budget is 355 ps. Between the tile's north pins and the
    port the top adds a clamp, a port buffer and the wire through the
@@ -216,9 +223,10 @@ used these parts of its shares:
      - 461.8
      - 332
 
-``ring_out_valid`` is the only miss. It is the stop register's valid gated by
-the park decision, which compares sequence numbers after the register, so the
-hop is longer than the plan's one select level.
+``ring_out_valid`` was the only miss against the even split. It is the stop
+register's valid gated by the park decision, which compares sequence numbers
+after the register, so the valid bit gets the split given above under Ring
+hop. The data bits keep the plan's one select level.
 
 Exceptions
 ----------

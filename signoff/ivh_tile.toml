@@ -24,6 +24,16 @@ reason = "scan flip-flops are swapped in and stitched after synthesis, so the RT
 # Port budgets of the hardened tile, derived from the ring hop and the top's
 # agent budget (see the constraints document).
 [[timing.port]]
+name = "ring_in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.6318]
+
+[[timing.port]]
+name = "ring_out_valid"
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
 name = "ring_*"
 modes = ["func"]
 input_ns = [0.0, 0.4318]

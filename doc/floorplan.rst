@@ -1,0 +1,412 @@
+Bombarral-IVH floorplan
+=======================
+
+Bombarral-IVH is laid out as eight hardened tiles in two rows of four, with
+the always-on spine between the rows, an always-on strip along the north and
+the south edge, and a column at each end. The tiles are on VDD_RING and
+everything else is on VDD. This note derives the sizes from the synthesized
+netlists and the port counts. The scripts take every figure below from
+``flow/floorplan.toml`` or compute it from the netlist, so a new netlist
+moves the outlines without an edit.
+
+The figures quoted are those of the current build: a tile netlist of 1829.0
+um2 after scan swap and a top netlist of about 6,000 cells. They will move
+with the RTL.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The core of ``ivh_tile`` is sized from the cell area of the synthesized
+netlist after the scan swap, at 58% utilization and an aspect of 3:2 with
+the long side on the agent (north) edge:
+
+* core area = cell area / 0.58
+* core height = sqrt(core area / 1.5), rounded to a whole number of rows
+  (0.27 um)
+* core width = core area / core height, rounded to whole sites (0.054 um)
+
+The die adds a margin of 0.54 um on every side for the pins. The floorplan
+stage stores the cell area it sized from in the database, because repair
+changes the cell area afterwards, and the floorplan check holds the core to
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cell area after scan swap
+     - 1829.0 um2
+   * - Core
+     - 68.688 um x 45.900 um (170 rows)
+   * - Die
+     - 69.768 um x 46.980 um
+   * - Utilization, aspect
+     - 58.01%, 1.496
+   * - Placed utilization (cells, taps, port and repair buffers)
+     - 59.5%
+
+Pins
+~~~~
+
+Every pin is placed by ``flow/pins_tile.py`` from the data flow. Pins on the
+north and south edges are on M5, pins on the west and east edges on M4, all
+on their layer's tracks, so that the tile's pins land on the top's tracks in
+both orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - North
+     - ``agent_inv_*``, ``agent_ack_*``
+     - 123
+     - spread over the width, clear of the M5 straps
+   * - West
+     - ``ring_in_*``, ``ring_in_ready``
+     - 98
+     - from 1.08 um above the core's south edge, every third M4 track (0.144 um)
+   * - East
+     - ``ring_out_*``, ``ring_out_ready``
+     - 98
+     - at the same heights as the west edge, bit for bit
+   * - South
+     - ``clk``, ``tile_reset``, ``stop_id``, ``agent_enable``, ``test_mode``,
+       ``scan_*``, ``ack_error``, ``ack_timeout``
+     - 14
+     - ``clk`` at the middle, the rest 1.152 um apart on either side
+
+Because ``ring_out`` of one tile and ``ring_in`` of the next stand at the same
+heights, every hop in a row is a set of straight M4 wires across the channel.
+In the south row, turned R180, the same holds with the pins near the spine.
+
+Power grid
+~~~~~~~~~~
+
+The tile has M1 and M2 rails, M5 straps at a 2.7 um pitch and M6 straps at a
+5.4 um pitch, and its VDD and VSS pins are the M6 straps. M6 is the highest
+layer the tile owns, so the top joins it from M7. With the stock 5.4 um pitch
+on M5 the tile's own drop came out at 1.3% in our estimate (below), twice its
+share, so M5 has half that pitch.
+
+Top
+---
+
+Rows
+~~~~
+
+From south to north, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Reason
+   * - Die margin
+     - 0.54
+     - pins
+   * - South strip
+     - 4.32 (16 rows)
+     - clamps and port buffers of stops 4 to 7, and an M8 pair
+   * - Halo
+     - 1.08
+     - no row within 1.08 um of a tile
+   * - South tile row
+     - 46.98
+     - tiles 7, 6, 5, 4 from the west, R180
+   * - Halo
+     - 1.08
+     -
+   * - Spine
+     - 16.20 (60 rows)
+     - L3 pins, home node, L3 stages, clamps
+   * - Halo
+     - 1.08
+     -
+   * - North tile row
+     - 46.98
+     - tiles 0, 1, 2, 3 from the west, R0
+   * - Halo
+     - 1.08
+     -
+   * - North strip
+     - 4.32 (16 rows)
+     - clamps and port buffers of stops 0 to 3
+   * - Die margin
+     - 0.54
+     -
+
+From west to east the die holds a 10.8 um column, a 1.08 um halo, the four
+tiles with 5.4 um channels, a halo and another 10.8 um column. Tile origins
+are moved by at most 0.048 um so that the tiles' pins fall on the top's M4
+and M5 tracks. The die is 320.166 um by 124.200 um.
+
+Spine height
+~~~~~~~~~~~~
+
+The L3 bus enters on the west edge and leaves on the east edge within the
+spine's height, 272 pins on each side. We give every pin its own track on
+M4 or M6 and leave the track beside it free for the spine's own wiring, so a
+pin needs 0.096 um of height on M4 and 0.128 um on M6. With 0.3 um kept
+clear at both ends, the spine must be at least
+
+   272 / (1 / 0.096 + 1 / 0.128) + 0.6 = 15.5 um
+
+high. We take 60 rows (16.2 um), which gives 285 sites for the 272 bits. The
+bits' heights and layers are listed in Bombarral-IVH L3 crossing bus pin
+order.
+
+The home node must fit in the spine as well. The spine's rows cover 5,170
+um2. The plan's 14,000 instances at the current mean cell area of the top
+(0.13 um2) need about 1,800 um2, and the port buffers about 150 um2, which
+leaves the spine well under half full. The current top netlist has 6,222
+cells in 781 um2.
+
+The other west ports do not fit in the spine's height. They are packed two
+M4 tracks apart against the spine's edges: the ingress port above the spine
+and the completion port, register port, reset, ring supply status, clock
+and test ports below it, within 15 um of the spine.
+
+Channels and columns
+~~~~~~~~~~~~~~~~~~~~
+
+Nets between two tiles carry no top cell, because an always-on buffer there
+would be driven by an unpowered output, so the channels hold no rows. A hop
+is straight M4 wire from one tile's east pins to the next tile's west pins.
+We keep the channels at 5.4 um, the top's M5 strap pitch: wide enough to
+reach the pins on both edges without jogs, and narrow enough that each hop
+is about a tile width plus 8%. The specification allows 12 um.
+
+The hop from stop 3 to stop 4 runs vertically in the east column, 98 wires
+on M5 and M7. On every other M5 track they need 9.4 um, so the columns are
+10.8 um wide. An always-on cell in a column beside a tile row is fed only
+along the vertical M7 and M9 straps between the spine and a strip, and our
+first estimate showed 4.7% of drop on home node flops placed 20 um above the
+spine. The home node's ring ends are therefore fenced into the spine, and the
+west ports are packed against the spine, so that only their buffers stand in
+the columns, close to the spine. Hard blockages over these parts of the
+columns made the global placer diverge (GPL-0305, GPL-0307), and a die with
+no row at all at some heights stops the detailed placer, so the rows stay.
+
+Strips
+~~~~~~
+
+Each strip holds the AND clamps of its four tiles' agent links, the buffers
+between the clamps and the ports, and the port buffers. Per tile that is
+about 320 cells, 28 um2 in 300 um2 of strip. The strip's height is set by
+its M8 pair (two 0.9 um straps 0.5 um apart) with 1 um of clearance to the
+tile rows' M8 bands, which takes 16 rows.
+
+Fences
+~~~~~~
+
+``flow/tiles_top.py`` finds the cells by their connections and fences them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Kind
+     - Cells
+     - Area
+   * - ``agent_link_<s>``
+     - exclusive
+     - clamps and buffers of agent link s, and its port buffers
+     - the strip over or under tile s
+   * - ``l3_stage1``
+     - inclusive
+     - the 272 flops fed from ``l3_in_data``
+     - 16.2 um wide across the spine, centred a quarter of the die's width
+       from the west edge
+   * - ``l3_stage2``
+     - inclusive
+     - the 272 flops driving ``l3_out_data``
+     - as stage 1, three quarters from the west edge
+   * - ``home_ring``
+     - inclusive
+     - the injection register that drives stop 0, the clamps of stop 7's
+       return and of stop 0's ready, and the flops behind them
+     - the spine's west 21.6 um, beside the ring pins of stops 0 and 7
+
+Each edge segment of the L3 bus has 888.8 - 445 - 27 = 417 ps and the middle
+segment a full cycle less uncertainty, 862 ps. At the quarter points the
+edge segments are a quarter of the bus each and the middle segment half of
+it, so the three get about the same time for each um of wire.
+
+Power
+-----
+
+Storm estimate
+~~~~~~~~~~~~~~
+
+The storm is every stop matching at full ring occupancy with the L3 bus
+toggling every cycle. Until the testbench's storm run gives its activity, we
+estimate it with every net toggling on half the cycles, and the L3 inputs on
+every cycle, on the placed designs at TT (0.7 V) with ``report_power``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Current
+   * - One tile
+     - 51.6 mW
+     - 74 mA on VDD_RING
+   * - Eight tiles
+     - 413 mW
+     - 590 mA on VDD_RING
+   * - Top cells
+     - 18.9 mW
+     - 27 mA on VDD
+   * - VSS
+     -
+     - 617 mA
+
+Half of all nets toggling every cycle is far above what the control logic
+does, so these figures are a bound for sizing and not a prediction. All of
+them are estimates from placed designs without a clock tree.
+
+IR split
+~~~~~~~~
+
+3% at 1.25 times storm power is 2.4% at storm power, since static drop is
+linear in current. We give 0.6% to the tile, from its M6 pins to its cells,
+and 1.8% to the top, from the bumps to the tiles' pins and the spine's
+cells. Each share holds for VDD, VDD_RING and VSS alike.
+
+Top grid
+~~~~~~~~
+
+Below M7 the top has the rails, M5 and M6 straps wherever it has rows, and
+M7 straps (0.544 um, 12 um pitch) everywhere. Over each tile M7 straps of
+VDD_RING and VSS join the tile's M6 pins, with vias 0.078 um apart as the V6
+rule needs. The top routes no signal above M7, so M8 and M9 belong to the
+grid:
+
+* M8 runs across the die in bands: VDD and VSS over the strips and the
+  spine, VDD_RING and VSS over the tile rows, so that all four tiles of a row
+  share the row's bumps. The straps are 2.0 um, the kit's widest M8, 1.0 um
+  apart as the wide-metal rule asks, and 0.9 um in the strips.
+* M9 straps are 2.6 um wide at a 12 um pitch: VDD_RING and VSS over each
+  tile, VDD and VSS elsewhere. Vias between M8 and M9 are 0.114 um apart.
+* One VDD_RING M9 strap in each column joins the two tile rows across the
+  spine, so that VDD_RING is one grid on the die.
+* The strips have no bump of their own. A VDD M9 strap down the middle of
+  a channel joins a strip's M8 pair to the spine's, so that a strip is fed
+  between the tiles and not only from the columns. Our first estimate, with
+  the strips fed only from the columns, showed 4.3% of drop in the middle of
+  the north strip. A channel under a spine bump of another net gets no such
+  strap, since it would take that bump's M9; this leaves the outer two
+  channels of each row.
+* M8 and M9 get the extraction rules' resistance (PSM-0021 otherwise).
+
+Bumps
+~~~~~
+
+The bumps stand on a 48 um pitch along each row and each column, staggered,
+with one row centred on the spine. The rows above and below stand over the
+tile rows. A bump over a tile row carries VDD_RING or VSS, any other VDD or
+VSS, in turn along its row from the west, so that the home node at the
+spine's west end has a VDD bump. Each bump is a set of pins on the M9 straps of
+its net under its 16 um pad, so the grid is fed at the bumps and not along
+every strap. ``build/ivh_top/reports/bumps.txt`` lists every feed point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Storm current
+     - Per bump
+   * - VDD_RING
+     - 14
+     - 590 mA
+     - 42 mA
+   * - VSS
+     - 15
+     - 617 mA
+     - 41 mA
+   * - VDD
+     - 4
+     - 27 mA
+     - 7 mA
+
+The count is set by the array, not by current: a 48 um array over this die
+has 33 sites. Per bump the storm bound stays under 50 mA, the figure we
+assume for a bump at this pitch until the package sets it.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+We estimated the static drop with OpenROAD's ``analyze_power_grid`` on the
+placed designs at the storm bound above, fed at the tile's M6 pins and at the
+top's bumps. At the top the tiles' own current is not drawn in this
+estimate, so VDD_RING there is not estimated yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and net
+     - Share
+     - Estimate
+     - Worst place
+   * - Tile VDD
+     - 0.6%
+     - 0.52%
+     -
+   * - Tile VSS
+     - 0.6%
+     - 0.48%
+     -
+   * - Top VDD
+     - 1.8%
+     - 3.1%
+     - west column beside the north tile row; 2.6% at the spine's west end,
+       2.1% in the strips
+   * - Top VSS
+     - 1.8%
+     - 2.5%
+     - strips and the spine's west end
+
+The top misses its share at this bound. The bound has every net toggling on
+half the cycles; the storm run's activity will replace it. The cells that the
+global placer puts in the columns beside the tile rows are the worst fed.
+
+Measured figures
+----------------
+
+From the placed designs of the current build (func constraints, ideal
+clocks, setup at SS, hold at FF, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - Die
+     - 69.768 x 46.980 um
+     - 320.166 x 124.200 um
+   * - Instances (taps included)
+     - 9,669
+     - 10,405
+   * - Utilization of the rows
+     - 59.5%
+     - 13.4%
+   * - Setup WNS / TNS at SS
+     - -44.1 / -44.1 ps
+     - +11.8 / 0 ps
+   * - Hold WNS at FF
+     - -36.2 ps
+     - +4.1 ps
+   * - Channels
+     -
+     - 5.400 um (six)
