@@ -32,7 +32,12 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # Test ports, 40% of their chain's clock period as in shift
 set_input_delay {*}$core -max 355.5 $core_test_inputs
 set_input_delay {*}$core -min 0 $core_test_inputs
-set_output_delay {*}$core -max 355.5 $core_test_outputs
+
+# In the functional modes no receiver samples scan_out, and the tile chains
+# reach it through clamps that stand beside the tile pins, up to 300 um from
+# the west edge. It keeps a 100 ps budget so that the path stays timed; the
+# shift SDC holds it to 40% of the shift period.
+set_output_delay {*}$core -max 100 $core_test_outputs
 set_output_delay {*}$core -min 0 $core_test_outputs
 set_input_delay {*}$register_port -max 2000 $register_test_inputs
 set_input_delay {*}$register_port -min 0 $register_test_inputs

@@ -65,7 +65,8 @@ it. Runs of the testbench are named by their ``+test=`` value.
        copy. ``ring_power_good`` must fall at least 8 cycles before the rail
        leaves its range.
      - ``test=power`` (unplanned rail loss with a token parked at stop 6).
-       Four-state power-cycle simulation of the final netlists, not built yet
+       Four-state power-cycle simulation (power_cycle_xsim), passing on the
+       placed netlists; not yet run on final netlists
    * - R7
      - After ``rst_n`` alone a stale acknowledge retired a new entry and a
        sync completed while the agent held the line. A down agent never
@@ -106,7 +107,8 @@ it. Runs of the testbench are named by their ``+test=`` value.
      - serious
      - At most 40 ps between the two ends of every hop, matched tree
        branches, hold delay inside the tiles.
-     - Flat timing and skew script at FF, not built yet
+     - Flat timing script (flat_timing) at FF; run on the placed stage with
+       ideal clocks only, so the skew part is not measured yet
    * - R12
      - Only the spine row carried VSS, so the ground drop came out several
        times the rail's.
@@ -191,4 +193,5 @@ it. Runs of the testbench are named by their ``+test=`` value.
      - Every clamp is placed beside its tile pin with ``dont_touch`` on the
        net between them. A netlist check confirms that tile outputs drive
        only tile inputs or clamp data pins.
-     - Clamp placement and the netlist check, not built yet
+     - Clamp-net check (check_clamps); it found 26 faults on the first placed
+       top, and the placement fix is not landed yet

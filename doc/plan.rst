@@ -559,9 +559,10 @@ Clamps
    unconnected. Every clamp is placed beside its tile pin, and the net from
    the pin to the clamp carries ``dont_touch``, so no always-on buffer is
    ever driven by an unpowered output. Nets from one tile to the next carry
-   no top-level cell, and their hold delay is added inside the tiles. A
-   check that every tile output in the final netlist drives only tile inputs
-   or clamp data pins is planned and not built yet.
+   no top-level cell, and their hold delay is added inside the tiles. The
+   project check of clamp nets (Bombarral-IVH project checks) confirms that
+   every tile output drives only tile inputs or clamp data pins, and that
+   each clamp stands within 20 um of its pin.
 
 Register port
 -------------
@@ -751,4 +752,5 @@ Project scripts cover what the sign-off command does not: a scan shift
 simulation through every chain, a four-state reset simulation, flat timing
 and neighbour skew across both levels, the four-state power-cycle simulation
 of the final netlists, the clamp netlist check above, and utilization,
-aspect, channel width and the Vt mix. None of these scripts is built yet.
+aspect, channel width and the Vt mix. They are described, with what each
+leaves out, in Bombarral-IVH project checks.

@@ -17,7 +17,7 @@ TILE_VIEWS := $(TILE_DIR)/views
 PLATFORM_SCRIPTS := flow/pnr.mk flow/platform.tcl flow/platform_rc.tcl
 FLOORPLAN_SCRIPTS := $(PLATFORM_SCRIPTS) flow/link.tcl flow/settings.py flow/floorplan.toml \
   flow/pins.py flow/netlist.py flow/scan_swap.py
-PLACE_SCRIPTS := $(PLATFORM_SCRIPTS) flow/place.tcl flow/report_place.tcl flow/scan_stitch.py
+PLACE_SCRIPTS := $(PLATFORM_SCRIPTS) flow/place.tcl flow/fences.tcl flow/report_place.tcl flow/scan_stitch.py
 
 # $(call session,STEP,COMMAND) runs one session for the level of the target,
 # with its log in logs/STEP.log and its wall time in logs/STEP.time.
@@ -64,18 +64,20 @@ $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/1_synth.v \
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_floorplan.odb $(call stamp,place_tile,$(PLACE_SCRIPTS) $(TILE_SDC_FILES))
 	$(call place_stage,$(TILE_SDC),$(TILE_DENSITY))
 
-# Views come from the placed tile until the tile is routed.
-TILE_ABSTRACT_SOURCE ?= $(TILE_DIR)/3_place.odb
+# Views come from the placed tile until the tile is routed, and then from
+# the routed tile with its extracted parasitics.
+TILE_ABSTRACT_SOURCE ?= $(if $(wildcard $(TILE_DIR)/6_final.odb),$(TILE_DIR)/6_final.odb,$(TILE_DIR)/3_place.odb)
+view_spef = $(if $(findstring 6_final,$(TILE_ABSTRACT_SOURCE)),SPEF=$(TILE_DIR)/6_final_$(1).spef)
 
 $(TILE_VIEWS)/ivh_tile.lef: $(TILE_ABSTRACT_SOURCE) $(call stamp,abstract_tile,$(PLATFORM_SCRIPTS) \
     flow/abstract_tile.tcl $(TILE_SDC_FILES))
 	mkdir -p $(@D)
 	$(call session,abstract_ss,CORNER=SS INPUT_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(@D) \
-	  $(OPENROAD_TCL) flow/abstract_tile.tcl)
+	  $(call view_spef,ss) $(OPENROAD_TCL) flow/abstract_tile.tcl)
 	$(call session,abstract_ff,CORNER=FF INPUT_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(@D) \
-	  $(OPENROAD_TCL) flow/abstract_tile.tcl)
+	  $(call view_spef,ff) $(OPENROAD_TCL) flow/abstract_tile.tcl)
 	$(call session,abstract_tt,CORNER=TT INPUT_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(@D) \
-	  $(OPENROAD_TCL) flow/abstract_tile.tcl)
+	  $(call view_spef,ss) $(OPENROAD_TCL) flow/abstract_tile.tcl)
 
 # TOP
 TOP_SDC := constraints/ivh_top_func.sdc
@@ -139,3 +141,6 @@ check-floorplan: $(TILE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 check-floorplan-bad: $(TILE_DIR)/3_place.odb
 	$(check_floorplan) --level tile --settings tests/cases/floorplan_wrong_utilization.toml \
 	  $(TILE_DIR)/3_place.odb; test $$? -eq 1
+
+# CLOCK TREE, ROUTING AND FINAL STAGES
+-include flow/backend.mk

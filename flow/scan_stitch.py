@@ -24,8 +24,9 @@ SCAN_FLOP = re.compile(r"^SDFH")
 TIE_NAME = "scan_tie_low"
 BUFFER_CELL = "BUFx2_ASAP7_75t_L"
 
-# First stage of ivh_sync2 and ivh_reset_sync. A chain that ends there would
-# give the stage a second load, the scan output, outside scan mode.
+# First stage of ivh_sync2 and ivh_reset_sync. Synthesis renames the second
+# stage after the synchronizer's output, so it is found by its connection.
+# A first stage may pass its scan output only to its own second stage.
 FIRST_STAGE = re.compile(r"^(?P<scope>(.*\.)?)stage1(\$.*)?$")
 
 
@@ -108,18 +109,71 @@ def split(order, count):
     return runs
 
 
-def is_first_stage(flop, names):
-    match = FIRST_STAGE.match(flop.getName())
-    if not match:
-        return False
-    scope = match.group("scope")
-    return any(re.match(re.escape(scope) + r"stage2(\$.*)?$", name) for name in names)
+def is_first_stage(flop):
+    return FIRST_STAGE.match(flop.getName()) is not None
 
 
-def end_off_first_stage(chain, names):
+def second_stage(flop, members):
+    """The flip-flop whose D the first stage reaches through a few gates.
+
+    A first stage has no other functional load, but its second stage's D
+    may come through the synchronous reset gate.
+    """
+    pending = [(flop.findITerm("QN").getNet(), 0)]
+    seen = set()
+    while pending:
+        net, depth = pending.pop(0)
+        if net is None or net.getId() in seen or depth > 3:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if inst.getName() in members:
+                if iterm.getMTerm().getName() == "D":
+                    return inst
+            elif not inst.getMaster().isBlock() and inst.getFirstOutput() is not None:
+                pending.append((inst.getFirstOutput().getNet(), depth + 1))
+    return None
+
+
+def pair_stages(order, members):
+    """Put each synchronizer's second stage right behind its first stage.
+
+    The first stage's scan output then reaches only its own second stage,
+    and no chain can end on a first stage.
+    """
+    seconds = {}
+    for flop in order:
+        if is_first_stage(flop):
+            second = second_stage(flop, members)
+            if second is not None and second.getName() != flop.getName():
+                seconds[flop.getName()] = second
+    following = {second.getName() for second in seconds.values()}
+    paired = []
+    for flop in order:
+        if flop.getName() in following:
+            continue
+        paired.append(flop)
+        if flop.getName() in seconds:
+            paired.append(seconds[flop.getName()])
+    return paired
+
+
+def cut_runs(order, count):
+    """Split an order into runs as split() does, without cutting a stage pair."""
+    runs = split(order, count)
+    for index in range(len(runs) - 1):
+        if runs[index] and is_first_stage(runs[index][-1]):
+            runs[index + 1].insert(0, runs[index].pop())
+    return runs
+
+
+def end_off_first_stage(chain):
     """Move the last flip-flop that is no first stage to the end of the chain."""
     for index in range(len(chain) - 1, -1, -1):
-        if not is_first_stage(chain[index], names):
+        if not is_first_stage(chain[index]):
             chain.append(chain.pop(index))
             return chain
     fail("a chain holds only synchronizer first stages")
@@ -195,12 +249,15 @@ def main():
         members = by_clock.get(clock, [])
         if len(members) < len(numbers):
             fail(f"{len(members)} flip-flops on {clock} cannot fill {len(numbers)} chains")
-        runs = split(serpentine(members), len(numbers))
+        runs = cut_runs(pair_stages(serpentine(members), names), len(numbers))
         for number, run in zip(numbers, runs):
             entry = port_centre(block.findBTerm(f"scan_in[{number}]"))
             if entry is not None and distance(centre(run[-1]), entry) < distance(centre(run[0]), entry):
                 run.reverse()
-            chains[number] = (clock, end_off_first_stage(run, names))
+            run = pair_stages(run, {flop.getName() for flop in run})
+            if is_first_stage(run[-1]):
+                run = end_off_first_stage(run)
+            chains[number] = (clock, run)
 
     # STITCHING
     tie_net = block.findNet(TIE_NAME)

@@ -1,0 +1,90 @@
+# Timing ECO on a routed level, with SS and FF loaded (CORNERS = "SS FF"):
+# repair on the given parasitics (SPEF_SS, SPEF_FF, from signoff or our own
+# extraction), incremental routing of the changed nets, fill again.
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/fences.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/platform_rc.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner ss $::env(SPEF_SS)
+read_spef -corner ff $::env(SPEF_FF)
+set block [ord::get_db_block]
+
+# A level with tiles repairs without pin swaps and gate clones, which would
+# reconnect a clamp's input on its dont_touch net (ODB-0373).
+set repair_moves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set repair_moves {-skip_pin_swap -skip_gate_cloning}
+    break
+  }
+}
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# Cells that are there now are held LOCKED, so that only new and resized
+# cells move in legalization.
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 {*}$repair_moves
+adopt_into_fences $block
+detailed_placement
+foreach name [dict keys $placed] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTES OF CHANGED NETS
+# A net whose cell is new, resized or moved loses its wires, so that the
+# router takes it again from its pins.
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getSourceType] eq "DIST"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "[dict size $changed] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/6_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/6_eco_antennas.rpt
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,68 @@
+# Global route and repair with SS and FF loaded (ROUTE_STEP=global), then
+# detailed route and the antenna check (ROUTE_STEP=detail).
+
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/fences.tcl
+set_thread_count $::env(THREADS)
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/platform_rc.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# A level with tiles repairs without pin swaps and gate clones, which would
+# reconnect a clamp's input on its dont_touch net (ODB-0373).
+set repair_moves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set repair_moves {-skip_pin_swap -skip_gate_cloning}
+    break
+  }
+}
+
+# LAYERS
+# The tile routes on M2 to M6, the top adds M7. M2 and M3 carry most pin
+# access, so they get more of their capacity held back.
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$top_layer 0.2
+
+if {$::env(ROUTE_STEP) eq "global"} {
+
+  # GLOBAL ROUTE
+  pin_access
+  global_route -congestion_report_file $::env(REPORT_DIR)/5_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # REPAIR ON ROUTED WIRES
+  # Only where global route shows a miss, and with the changed nets routed
+  # again incrementally.
+  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30 {*}$repair_moves
+    adopt_into_fences $block
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    global_connect
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+
+} else {
+
+  # DETAILED ROUTE
+  detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -verbose 1
+  check_antennas -report_file $::env(REPORT_DIR)/5_antennas.rpt
+}
+
+write_db $::env(OUTPUT_DB)
