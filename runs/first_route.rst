@@ -81,6 +81,12 @@ with the fix, on the placed tile's views)::
    u_reset_sync_core.stage2$_DFF_P_ ... g_stop[4].g_scan[0].u_clamp_scan_out.u_and/Y ... scan_out[8] (out)
    -107.5   slack (VIOLATED)
 
+No receiver samples ``scan_out`` in the functional modes, so those ports now
+keep a 100 ps output budget there, enough to stay timed, while the shift SDC
+still holds them to 40% of the shift period. The top then placed at +6.8 ps
+(setup at SS) and +4.3 ps (hold at FF, ideal clock) on the routed tile's
+views.
+
 Tile
 ----
 

@@ -75,3 +75,69 @@ for information only. Area is the standard-cell area without taps or fill.
      - n/a
      - 1870.6
      - trial_placement
+   * - route-1
+     - 88b55c6
+     - tile
+     - clock tree
+     - -36.3
+     - -67.9
+     - -9.0
+     - n/a
+     - n/a
+     - 2182.2
+     - first_route
+   * - route-1
+     - 88b55c6
+     - tile
+     - global route
+     - -43.9
+     - -412.6
+     - -13.6
+     - 0
+     - n/a
+     - n/a
+     - first_route
+   * - route-1
+     - 88b55c6
+     - tile
+     - final, extracted
+     - -43.1
+     - -823.8
+     - -8.0
+     - 0
+     - 0
+     - 2190.3
+     - first_route
+   * - route-1
+     - 88b55c6
+     - top
+     - placed, clamps at pins
+     - -81.6
+     - -8215.5
+     - +4.3
+     - n/a
+     - n/a
+     - 1160.5
+     - first_route
+   * - route-1
+     - 88b55c6
+     - top
+     - clock tree
+     - -99.5
+     - -9545.6
+     - +9.7
+     - n/a
+     - n/a
+     - 1278.7
+     - first_route
+   * - place-4
+     - 88b55c6
+     - top
+     - placed, clamps at pins
+     - +6.8
+     - 0
+     - +4.3
+     - n/a
+     - n/a
+     - 1159.4
+     - first_route

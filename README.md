@@ -17,16 +17,16 @@ The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 ## Status
 
 Bombarral-IVH is **not signed off**. Both levels are synthesized at full
-size and placed; clock trees, routing, GDS and the whole `signoff` runs are
-not done yet, so no level has a sign-off verdict. The figures below come from
-commit 27c28c1 (placement) and from the bench run on the commit that adds the
-testbench, as the table says.
+size and placed. The tile is also routed, with 0 DRC markers and 0 antenna
+violations but setup and hold still short. The top is not routed, and no
+whole `signoff` run has a verdict yet. Each figure below names the run in
+runs/ that gave it, and the run table gives its commit.
 
 Closed so far:
 - interface, plan and review table; both Murphi models pass (`make model`);
 - full RTL of the tile and the top, `AGENT_QUEUE_DEPTH` = 24;
-- the self-checking testbench: ten of its eleven runs pass on the RTL, with
-  1000 invalidations a kilocycle and an 11-cycle return;
+- the self-checking testbench: all eleven runs pass on the RTL, with 1000
+  invalidations a kilocycle and an 11-cycle return;
 - constraints for every mode, synthesis, scan swap and stitch, floorplans,
   power grids and placement of both levels, with placed setup slack positive
   at SS on both;
@@ -34,14 +34,15 @@ Closed so far:
   cycle and floorplan targets pass on the placed databases.
 
 Open (each stands in tb/pending or is listed here until the flow reaches it):
-- the bench run `test=resets` fails (tb/pending); mutants and coverage wait
-  for a passing bench;
-- clock trees, routing, GDS, routed tile views, SPEF and the whole sign-off
-  runs of both levels;
-- the clamp-net check finds repair buffers between tile outputs and their
-  clamps, and clamps up to 174 um from their pins (placement stage of the top);
-- flat timing misses by 32 ps on a tile scan output at the placed stage
-  (estimated wires, ideal clocks);
+- mutants and coverage have not been run on the passing bench yet;
+- the routed tile misses setup by 43.1 ps at SS (the skid clock gate's enable,
+  whose gate is clocked about 130 ps before its flops) and hold by 8.0 ps at
+  FF; `scan_enable` has no buffer tree in the tile (58 ns slew);
+- the top's clock tree, routing, GDS and SPEF; the ring-hop neighbour skew is
+  not measured yet, and the first top tree put the home registers about
+  240 ps after the tile clock pins;
+- the whole sign-off runs of both levels;
+- flat timing was only run on the placed stage with ideal clocks;
 - the top's IR estimate is over its 1.8% share (3.1% on VDD, 2.5% on VSS, from
   an assumed storm activity, not from the bench);
 - the planned size: the tile is about 9,600 placed instances at the largest
@@ -52,13 +53,13 @@ Open (each stands in tb/pending or is listed here until the flow reaches it):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | placed setup WNS +25.8 ps (tile), +11.8 ps (top), ideal clocks | place-3, place-2 (runs/) |
+| Core clock | 1.125 GHz (888.8 ps) at SS | placed setup WNS +25.8 ps (tile), +6.8 ps (top), ideal clocks; routed tile -43.1 ps | place-3, place-4, route-1 (runs/) |
 | Register clock | 200 MHz, asynchronous | constrained, crossings bounded; early sign-off passes | CI early sign-off |
 | Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm` |
 | Return latency | at most 11 cycles | 11 | bench `test=latency` |
 | Crossing bus | exactly 2 cycles | 2, checked every cycle in every run | bench |
 | Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; early sign-off passes | CI early sign-off |
-| Skew | 100 ps, 40 ps at ring hops | not measured (no clock tree) | open |
+| Skew | 100 ps, 40 ps at ring hops | tile 61 ps between flops at SS; hops not measured | route-1, open |
 | Tile utilization | 58% | 58.01% | check_targets, place-3 |
 | Tile aspect | 3:2, long side on the agent edge | 1.496 (69.8 x 47.0 um die) | check_targets, place-3 |
 | Channels | at most 12 um | 5.4 um | check_targets, place-2 |
@@ -66,7 +67,7 @@ Open (each stands in tb/pending or is listed here until the flow reaches it):
 | Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.52% (estimate), top 3.1% VDD / 2.5% VSS (estimate, over) | placement, open |
 | Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 lost (placed netlists) | power_cycle_xsim, place-2 |
 | Scan | every chain shifts | 2 tile chains of 1606, top chains of 606, 605, 42 | scan_shift_sim, place-2 |
-| Size | about 21,000 a tile, 14,000 top | 9,595 a tile, 10,405 top (placed) | place-3, place-2 |
+| Size | about 21,000 a tile, 14,000 top | 9,595 a tile, 10,468 top (placed) | place-3, place-4 |
 | Sign-off | SIGNOFF PASS at both levels | not run | open |
 
 ## Using the repository
