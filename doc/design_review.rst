@@ -150,7 +150,10 @@ it. Runs of the testbench are named by their ``+test=`` value.
      - A releasable token keeps priority from the start of its stop's
        window until it enters.
      - ``test=park`` (acknowledge periods of 32, 64 and 128 cycles at every
-       stop)
+       stop) passes, but it passes without the rule too, because a released
+       token also enters whenever its stop's skid is empty. The stop's Murphi
+       model fails without the rule. The held priority survives as a mutant
+       (tb/pending).
    * - C2
      - Agent 3 holds line A and its enable is cleared. An invalidation of A
        and a sync follow, stop 3 acknowledges its own entry and the sync

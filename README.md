@@ -34,7 +34,13 @@ Closed so far:
   cycle and floorplan targets pass on the placed databases.
 
 Open (each stands in tb/pending or is listed here until the flow reaches it):
-- mutants and coverage have not been run on the passing bench yet;
+- mutants: the bench catches 23 of 30 drawn mutants (76.7%, 85% needed) and
+  passes the control-logic draw; the survivors (priority windows, held token
+  priority, a parked stamp bit, the acknowledge timer, the register port's
+  quiet count, a clamp enable) stand in tb/pending and need better tests.
+  The bench cannot tell the held token priority from none, because a released
+  token re-enters as soon as its stop's skid is empty; the stop's Murphi model
+  and the tile's own tests do. Coverage has not been run;
 - the routed tile misses setup by 43.1 ps at SS (the skid clock gate's enable,
   whose gate is clocked about 130 ps before its flops) and hold by 8.0 ps at
   FF; `scan_enable` has no buffer tree in the tile (58 ns slew);
@@ -81,9 +87,10 @@ the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (bench and mutants, reference model, tile flow to global placement, floorplan check, early sign-off of both levels) |
+| `bash .ci/run` | the landing checks (bench and mutants, reference model, tile flow through placement, floorplan check, early sign-off of both levels), about 40 minutes |
 | `make synth-tile synth-top` | synthesis of both levels |
 | `make place` | both levels floorplanned and placed, with the tile's abstract views for the top |
+| `make signoff` | every level to GDS (tile, its routed views, then the top), both `signoff` runs and the project checks; hours |
 | `make checks CHECK_STAGE=3_place` | the project's own checks (doc/checks.rst) on the placed stage |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
 | `signoff run signoff/ivh_top.toml` | sign-off of the top (and `signoff/ivh_tile.toml` for the tile) |
