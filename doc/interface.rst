@@ -384,6 +384,9 @@ state moves as follows.
      - those already accepted complete
      - open, released, running
 
+While the clamps are closed, every bit of ``agent<s>_inv_valid`` and
+``agent<s>_inv_data`` is 0.
+
 Transitions:
 
 * After ``rst_n`` the state is OFF.
