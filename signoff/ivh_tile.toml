@@ -91,3 +91,9 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "unread_input"
+names = ["agent_ack_data[16]", "agent_ack_data[17]", "agent_ack_data[18]", "agent_ack_data[19]",
+         "agent_ack_data[20]", "agent_ack_data[21]", "agent_ack_data[22]", "agent_ack_data[23]", "test_mode"]
+reason = "acknowledge bits 23 to 16 are reserved and ignored; the tile's clock gates take scan_enable, so test_mode has no load inside the tile"

@@ -47,7 +47,10 @@ Open (each stands in tb/pending or is listed here until the flow reaches it):
 - the top's clock tree, routing, GDS and SPEF; the ring-hop neighbour skew is
   not measured yet, and the first top tree put the home registers about
   240 ps after the tile clock pins;
-- the whole sign-off runs of both levels;
+- the whole sign-off run of the tile ended SIGNOFF FAIL on slack (setup
+  -39.3 ps, hold -14.4 ps), electrical (no buffer tree on `scan_enable`) and
+  record, with every other check passing, IR drop 0.141% among them
+  (runs/tile_signoff_1.rst); the top has no whole run yet;
 - flat timing was only run on the placed stage with ideal clocks;
 - the top's IR estimate is over its 1.8% share (3.1% on VDD, 2.5% on VSS, from
   an assumed storm activity, not from the bench);
@@ -70,11 +73,11 @@ Open (each stands in tb/pending or is listed here until the flow reaches it):
 | Tile aspect | 3:2, long side on the agent edge | 1.496 (69.8 x 47.0 um die) | check_targets, place-3 |
 | Channels | at most 12 um | 5.4 um | check_targets, place-2 |
 | SLVT share | at most 32% a level | 0.6% (tile), 2.2% (top) | check_targets, place-2 |
-| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.52% (estimate), top 3.1% VDD / 2.5% VSS (estimate, over) | placement, open |
+| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.141% (signoff, bench storm at TT); top 3.1% VDD / 2.5% VSS (estimate, over) | tile_signoff_1; top open |
 | Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 lost (placed netlists) | power_cycle_xsim, place-2 |
 | Scan | every chain shifts | 2 tile chains of 1606, top chains of 606, 605, 42 | scan_shift_sim, place-2 |
 | Size | about 21,000 a tile, 14,000 top | 9,595 a tile, 10,468 top (placed) | place-3, place-4 |
-| Sign-off | SIGNOFF PASS at both levels | not run | open |
+| Sign-off | SIGNOFF PASS at both levels | tile: FAIL on slack, electrical, record; top: not run | tile_signoff_1, open |
 
 ## Using the repository
 
