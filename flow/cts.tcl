@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/fences.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/test_free.tcl
 source $::env(FLOW_DIR)/platform_rc.tcl
 set block [ord::get_db_block]
 
@@ -33,6 +34,7 @@ detailed_placement
 # once the tree is flagged as built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/test_free.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup

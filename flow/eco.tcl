@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/test_free.tcl
 source $::env(FLOW_DIR)/platform_rc.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner ss $::env(SPEF_SS)

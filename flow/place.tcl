@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/fences.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/test_free.tcl
 source $::env(FLOW_DIR)/platform_rc.tcl
 set block [ord::get_db_block]
 

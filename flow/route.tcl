@@ -7,6 +7,7 @@ set_thread_count $::env(THREADS)
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/test_free.tcl
 source $::env(FLOW_DIR)/platform_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
