@@ -10,17 +10,20 @@ set_case_analysis 0 [get_ports {test_mode scan_enable}]
 source constraints/ivh_tile_outside.sdc
 
 # PORT BUDGETS
-# Inputs get -min -40 because the top holds the skew between neighbouring
-# tiles, and between a tile and the top's registers, to 40 ps. Ring outputs
-# keep -min 0, since the downstream tile pads its own inputs for that skew.
+# Inputs from the spine and the agent strip get -min -40 because the top holds
+# the skew between a tile and its registers to 40 ps. On the ring the sender
+# holds its outputs for the 40 ps of neighbour skew and the receiver's inputs
+# keep -min 0. The valid bit has 230 ps for the receiver's skid and select
+# logic at SS, too little for pads worth 48 ps at FF: with the pads at the
+# receiver the routed tile missed hold there by 14.4 ps.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Ring hop
 set_input_delay {*}$core -max 431.8 $ring_inputs
-set_input_delay {*}$core -min -40 $ring_inputs
+set_input_delay {*}$core -min 0 $ring_inputs
 set_output_delay {*}$core -max 500 $ring_outputs
-set_output_delay {*}$core -min 0 $ring_outputs
+set_output_delay {*}$core -min -40 $ring_outputs
 
 # The valid bit passes the park compare in the sending tile but only the skid
 # and select logic in the receiving one, so its hop is split 561.8, 30 and 230.

@@ -123,12 +123,18 @@ ring hop to 40 ps. We allow the same 40 ps between a tile's registers and the
 top's mean clock arrival, which is about the 5% of the period within which
 sign-off holds the registers on port paths.
 
-Every tile input but ``stop_id`` therefore has ``-min -40``. The sender's
-clock may lead by 40 ps, and nothing is credited for its clock-to-output or
-wire, so the tile pads its own inputs for hold. This is where the plan puts
-the ring's hold delay. Outputs that reach the top's registers or ports have
-``-min -40`` as well. Ring outputs keep ``-min 0``, since the downstream tile
-pads its inputs for the same skew.
+Every input from the spine and the agent strip therefore has ``-min -40``.
+The sender's clock may lead by 40 ps, and nothing is credited for its
+clock-to-output or wire, so the tile pads those inputs for hold. Outputs that
+reach the top's registers or ports have ``-min -40`` as well.
+
+On the ring the hold pad sits at the sender instead. Ring outputs have
+``-min -40``, so each output holds its old value until 40 ps after the
+sender's mean clock arrival, and ring inputs have ``-min 0``. The receiver's
+valid path has only 230 ps at SS for the skid and select logic, and pads
+worth 48 ps at FF (about 130 ps at SS) did not fit there: the first routed
+tile missed hold by 14.4 ps on ``ring_in_valid``. The sender's outputs leave
+flip-flops or a single gate after them and have room for the pads.
 
 Ring hop
    The plan gives a hop 888.8 less 27 ps uncertainty less 40 ps neighbour

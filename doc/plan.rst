@@ -665,7 +665,8 @@ Budgets
      - 821.8 ps
    * - Ring hop, hold at FF
      - 40 ps neighbour skew, 8 ps uncertainty and the hold time
-     - about 55 ps minimum delay, added inside the tiles
+     - about 55 ps minimum delay, added inside the sending tile at its ring
+       outputs
    * - Crossing bus, each edge segment
      - 888.8 ps less 445 ps outside the port less 27 ps
      - 417 ps
