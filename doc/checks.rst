@@ -51,6 +51,11 @@ Every script also takes its files as arguments.
      - check_targets.py
      - tile utilization and aspect, channel widths, SLVT share
      - ``target_<level>_slvt_pct``
+   * - ``check-upf``
+     - check_upf.tcl
+     - both UPF files read into OpenROAD, every domain element found, every
+       tile output into the top behind a clamp of the isolation strategy
+     - ``upf_top_clamps_rtl``, ``upf_top_clamps_covered``
 
 ``make checks-bad`` runs every check once on its bad input and fails unless
 each one rejects it.
@@ -277,3 +282,23 @@ Left out
    area. The placed utilization with taps and repair is printed by the
    floorplan check but not judged. The spine height and the always-on strips
    are not checked.
+
+Power intent
+------------
+
+The power intent is in constraints/ivh_top.upf and constraints/ivh_tile.upf.
+The top has two domains, PD_TOP on VDD and PD_RING with the eight tiles on
+VDD_RING, and one isolation strategy on the ring domain's outputs, clamp
+value 0, which describes the AND clamps that the RTL already holds. OpenROAD's
+``read_upf`` takes no supply commands and stores what it reads without
+matching it to the netlist, so the supplies stand as comments and the power
+grid scripts bind them. check_upf.tcl links the synthesized netlists (the
+tile's under each tile instance), reads the UPF, and fails on any warning from
+``read_upf``, on a domain element that names no instance, and on a tile output
+that reaches the always-on logic other than through a clamp cell whose other
+input is the isolation signal. It then compares the clamps in the RTL with
+those that the strategy covers (811 of 811 on the synthesized netlists).
+``make check-upf-bad`` reads a UPF whose ring domain names a tile that does
+not exist and must fail. The check does not read the placed or routed
+netlists, where repair buffers the isolation signal.
+

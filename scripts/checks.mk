@@ -49,7 +49,7 @@ CHECK_NETLISTS := $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 SIM_SCRIPTS := scripts/gate_sim.py scripts/xsim_top.vh
 
 .PHONY: checks check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets checks-bad
-checks: check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets
+checks: check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets check-upf
 
 check-scan: $(CHECK_NETLISTS) $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS)
 	$(call check_log,$(CHECK_PYTHON) scripts/scan_shift_sim.py --level tile --netlist $(CHECK_TILE_NETLIST) \
@@ -82,7 +82,7 @@ check-targets: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 # SEEN TO FAIL
 # Each check must reject its bad input with exit status 1.
 CHECK_BAD_DIR := $(BUILD)/checks/bad
-checks-bad: $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+checks-bad: check-upf-bad $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES) $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	$(CHECK_PYTHON) scripts/scan_shift_sim.py --level tile --netlist $(CHECK_TILE_NETLIST) \
 	  --chains tests/cases/scan_chains_wrong_length.txt --work $(CHECK_BAD_DIR)/scan; test $$? -eq 1
 	$(CHECK_PYTHON) scripts/reset_xsim.py --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
@@ -96,3 +96,25 @@ checks-bad: $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES) $(CHECK_TILE_DB) $(CHECK_T
 	  --database $(CHECK_TOP_DB) --max-distance-um 0.1; test $$? -eq 1
 	$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) --top-database $(CHECK_TOP_DB) \
 	  --slvt-max-pct 0.1; test $$? -eq 1
+
+# POWER INTENT
+# read_upf stores the UPF without matching it to the netlist, so
+# check_upf.tcl does that. Both levels are read from their synthesized
+# netlists. The top can read the tile's views instead, with
+# UPF_TOP_NETLISTS set to the top's netlist alone and UPF_TOP_MACROS to the
+# MACRO_LEFS and MACRO_LIBS_SS settings of the flow.
+UPF_DIR := $(BUILD)/checks/upf
+UPF_TILE_NETLIST ?= $(BUILD)/ivh_tile/1_synth.v
+UPF_TOP_NETLISTS ?= $(UPF_TILE_NETLIST) $(BUILD)/ivh_top/1_synth.v
+upf_check = set -o pipefail; mkdir -p $(UPF_DIR); env UPF=$(1) DESIGN=$(2) NETLIST='$(3)' $(4) \
+  $(OPENROAD_TCL) scripts/check_upf.tcl 2>&1 | tee $(UPF_DIR)/$(5).txt
+
+.PHONY: check-upf check-upf-bad
+check-upf: constraints/ivh_tile.upf constraints/ivh_top.upf scripts/check_upf.tcl $(UPF_TOP_NETLISTS)
+	$(call upf_check,constraints/ivh_tile.upf,ivh_tile,$(UPF_TILE_NETLIST),,ivh_tile)
+	$(call upf_check,constraints/ivh_top.upf,ivh_top,$(UPF_TOP_NETLISTS),$(UPF_TOP_MACROS),ivh_top)
+
+# The bad input must fail for its missing tile, not for any other reason.
+check-upf-bad: tests/cases/upf_ring_tile_missing.upf scripts/check_upf.tcl $(UPF_TOP_NETLISTS)
+	$(call upf_check,$<,ivh_top,$(UPF_TOP_NETLISTS),$(UPF_TOP_MACROS),ivh_top_bad); test $$? -eq 1
+	grep -q "PD_RING element u_tile_8 matches no instance" $(UPF_DIR)/ivh_top_bad.txt
