@@ -105,9 +105,15 @@ module ivh_stop_ring
     end
   end
 
+  // The skid registers load on every edge at which the skid is empty, since
+  // their contents are read only while skid_valid is set, and ring_in_ready
+  // is set only while it is clear. The gate's enable then comes from a
+  // register: from the ring input through the capture term it missed setup
+  // by 39.3 ps at SS on the routed tile, the gate being clocked about 130 ps
+  // ahead of its flip-flops.
   ivh_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_capture),
+    .enable(ring_in_ready),
     .test_enable(scan_enable),
     .gated_clk(skid_clk)
   );
