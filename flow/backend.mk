@@ -4,7 +4,7 @@
 
 HOLD_MARGIN ?= 10
 BACKEND_SCRIPTS := $(PLATFORM_SCRIPTS) flow/backend.mk flow/report_stage.tcl flow/fences.tcl
-CTS_SCRIPTS := $(BACKEND_SCRIPTS) flow/cts.tcl
+CTS_SCRIPTS := $(BACKEND_SCRIPTS) flow/cts.tcl flow/balance_tiles.tcl
 ROUTE_SCRIPTS := $(BACKEND_SCRIPTS) flow/route.tcl
 FINAL_SCRIPTS := $(BACKEND_SCRIPTS) flow/finish.tcl flow/stream_gds.py
 

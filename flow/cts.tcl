@@ -13,9 +13,11 @@ set block [ord::get_db_block]
 # A level with tiles repairs without pin swaps and gate clones, which would
 # reconnect a clamp's input on its dont_touch net (ODB-0373).
 set repair_moves {}
+set has_tiles 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set repair_moves {-skip_pin_swap -skip_gate_cloning}
+    set has_tiles 1
     break
   }
 }
@@ -36,6 +38,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/test_free.tcl
 set_propagated_clock [all_clocks]
+if {$has_tiles} {
+  source $::env(FLOW_DIR)/balance_tiles.tcl
+  read_sdc $::env(SDC)
+  source $::env(FLOW_DIR)/test_free.tcl
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
