@@ -44,6 +44,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 {*}$repair_moves
+
+# A resized cell stays LOCKED and keeps its corner, so it is freed before
+# legalization. The first tile ECO left an upsized inverter overlapping a
+# flip-flop (DPL-0033).
+dict for {name cell} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getMaster] ne [lindex $cell 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 adopt_into_fences $block
 detailed_placement
 foreach name [dict keys $placed] {
