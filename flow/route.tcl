@@ -23,13 +23,22 @@ foreach inst [$block getInsts] {
 }
 
 # LAYERS
-# The tile routes on M2 to M6, the top adds M7. M2 and M3 carry most pin
-# access, so they get more of their capacity held back.
+# The tile routes on M2 to M6, the top adds M7. In the tile M2 and M3 carry
+# most pin access, so they get more of their capacity held back. The top's
+# cells are sparse and its wires long. With the tile's adjustments the west
+# columns beside the tile rows ran out of vertical tracks, global routing
+# took detours of up to 300 um, and setup read -594 ps on the routed wires.
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-$top_layer 0.2
+if {$repair_moves eq {}} {
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-$top_layer 0.2
+} else {
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$top_layer 0.1
+}
 
 if {$::env(ROUTE_STEP) eq "global"} {
 
