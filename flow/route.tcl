@@ -51,15 +51,25 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # REPAIR ON ROUTED WIRES
   # Only where global route shows a miss, and with the changed nets routed
-  # again incrementally.
+  # again incrementally. At the top, incremental routing inside repair
+  # stopped twice on an edge usage that had wrapped (GRT-0228 and GRT-0229,
+  # usage 65535 against a limit of 3300), so the top repairs on its first
+  # routes and is then routed again in full.
   if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    global_route -start_incremental
+    set incremental [expr {$repair_moves eq {}}]
+    if {$incremental} {
+      global_route -start_incremental
+    }
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30 {*}$repair_moves
     adopt_into_fences $block
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
+    if {$incremental} {
+      global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
+    } else {
+      global_route -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
+    }
     estimate_parasitics -global_routing
     global_connect
   }
