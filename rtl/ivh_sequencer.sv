@@ -115,7 +115,10 @@ module ivh_sequencer
   // NUMBER WINDOW
   // Numbering pauses while the oldest waiting stamp lies a quarter of the
   // range behind the next number. Every compare of two numbers in the ring
-  // then spans less than half the range, so its sign is exact.
+  // then spans less than half the range, so its sign is exact. The distance
+  // grows only by the number taken in this cycle, so the hold is registered
+  // from the distance after it; registered from the distance before, it let
+  // one more invalidation take a number.
   assign oldest_stamp = token_pending ? token_stamp : queue_head[COMPLETION_WIDTH-1 -: SEQ_WIDTH];
   assign stamp_distance = next_seq - oldest_stamp;
 
@@ -123,7 +126,9 @@ module ivh_sequencer
     if (reset) begin
       number_hold <= 1'b0;
     end else begin
-      number_hold <= (token_pending | ~queue_empty) & (stamp_distance >= STAMP_WINDOW);
+      number_hold <= (token_pending | ~queue_empty)
+                   & ((stamp_distance >= STAMP_WINDOW)
+                   | ((stamp_distance == STAMP_WINDOW - 1'b1) & (inv_inject | local_ack)));
     end
   end
 
