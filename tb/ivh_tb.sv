@@ -4,12 +4,13 @@ module ivh_tb;
 
   // SIZES AND LIMITS
   localparam int STOPS = 8;
-  localparam int QUEUE_DEPTH = 16;          // AGENT_QUEUE_DEPTH
+  localparam int QUEUE_DEPTH = 24;          // AGENT_QUEUE_DEPTH
   localparam int TIMEOUT_CYCLES = 1024;
   localparam int RETURN_CYCLES = 11;
   localparam int WAKING_CYCLES = 10;
   localparam int WINDOW_CYCLES = 16;
   localparam int REENTRY_CYCLES = 8 * WINDOW_CYCLES;
+  localparam int WINDOW_OFFSET = 1;         // window count at the edge where ingress opens
   localparam int STORM_WINDOW = 2000;
   localparam int MAX_INV = 1 << 17;
   localparam int FLAG_LATENCY = 8;          // event to register value, generous
@@ -271,6 +272,7 @@ module ivh_tb;
   bit cq_measure [$];
   bit cq_pass_check [$];
   int syncs_accepted = 0;
+  int ingress_accepts = 0;
   int syncs_completed = 0;
   longint last_comp_edge = NONE;
   longint last_latency = -1;
@@ -311,6 +313,7 @@ module ivh_tb;
 
   // watchers
   int pu_watch = 0;           // power-up: 1 armed, 2 ingress held
+  longint ring_on_edge = NONE; // ingress opened at the end of the last WAKING
   longint pu_low_start = NONE;
   int pu_min = WAKING_CYCLES;
   int pu_max = WAKING_CYCLES + 2;
@@ -501,6 +504,7 @@ module ivh_tb;
     logic [1:0] opcode;
     int idx;
     opcode = message[127:126];
+    ingress_accepts++;
     if (opcode == 2'b00) begin
       idx = n_inv;
       if (idx >= MAX_INV) fail("bench capacity of invalidation records exceeded");
@@ -777,6 +781,7 @@ module ivh_tb;
   always @(posedge clk) begin
     bit iv;
     bit ir;
+    bit clamps_shut;
     logic [127:0] idata;
     bit cv;
     bit cr;
@@ -827,6 +832,7 @@ module ivh_tb;
     if (await_ready_after_reset && !in_reset && ir) begin
       await_ready_after_reset = 1'b0;
       first_ready_after_reset = cyc;
+      ring_on_edge = cyc;
       if (cyc - rst_rise < 2 + WAKING_CYCLES || cyc - rst_rise > 32)
         fail($sformatf("ingress opened %0d edges after rst_n rose", cyc - rst_rise));
     end
@@ -837,6 +843,7 @@ module ivh_tb;
       if (cyc - pu_low_start < pu_min || cyc - pu_low_start > pu_max)
         fail($sformatf("ingress held %0d edges at power-up, expected %0d to %0d", cyc - pu_low_start, pu_min, pu_max));
       pu_watch = 0;
+      ring_on_edge = cyc;
       pv = PV_ON;
       quiet_from = NEVER;
       for (int s = 0; s < STOPS; s++) begin
@@ -869,6 +876,12 @@ module ivh_tb;
     end
     if (iv && ir && !in_grace && !in_reset) accept(idata);
 
+    // Clamps are closed in reset, in OFF and in the first eight cycles of WAKING.
+    // The WAKING spans below stop two cycles short of the clamps opening.
+    clamps_shut = (in_reset && !in_grace) ||
+                  (!rst_low && rst_rise != NONE && cyc < rst_rise + WAKING_CYCLES - 1) ||
+                  (pu_watch == 2 ? cyc <= pu_low_start + 5 : cyc >= quiet_from);
+
     // agents
     for (int s = 0; s < STOPS; s++) begin
       bit av;
@@ -881,6 +894,8 @@ module ivh_tb;
         if (av !== 1'b1) fail($sformatf("agent %0d: inv_valid dropped without a transfer", s));
         else if (ad !== prev_ad[s]) fail($sformatf("agent %0d: inv_data changed while waiting", s));
       end
+      if (clamps_shut && (av !== 1'b0 || ad !== '0))
+        fail($sformatf("agent %0d: link reads valid %0d data %024h with the clamps closed", s, av, ad));
       if (av === 1'b1) begin
         if (in_reset) fail($sformatf("agent %0d: inv_valid high in reset", s));
         if (cyc >= quiet_from) fail($sformatf("agent %0d: inv_valid high with the ring off", s));
@@ -1040,6 +1055,7 @@ module ivh_tb;
             1: ad = last_retired_seq[s][15:0];
             2: ad = outst[s].size() > 0 ? inv_seq[outst[s][0]] ^ 16'h0100 : ad;
             3: ad = outst[s].size() > 1 ? inv_seq[outst[s][1]] : (outst[s].size() > 0 ? inv_seq[outst[s][0]] + 16'd1 : ad);
+            4: ad = outst[s].size() > 0 ? inv_seq[outst[s][0]] : ad;
             default: ;
           endcase
         end else if (outst[s].size() > 0 && outst_due[s][0] <= cyc + 1) begin
@@ -1677,6 +1693,9 @@ module ivh_tb;
       write_reg(REG_AGENT_ENABLE, 32'hFF);
     end
 
+    phase = "ring count";
+    ring_count_stalled();
+
     // control bit, ring-off numbering and the local count
     phase = "control";
     isolate_start();
@@ -1696,6 +1715,46 @@ module ivh_tb;
     tick(100);
     drain();
     final_checks();
+  endtask
+
+  // Agent 7 holds every acknowledge, so its table fills and the ring backs
+  // up to the ingress. Once the ingress has stalled nothing moves. Every
+  // invalidation delivered at stop 0 and not at stop 7 is then on the ring,
+  // and one more can wait in the skid entry of stop 0.
+  task automatic ring_count_stalled();
+    int base0;
+    int base7;
+    int on_ring;
+    int stalled;
+    int guard;
+    logic [31:0] value;
+    longint r0;
+    longint r1;
+    agents_fast();
+    drain();
+    base0 = delivered_count[0];
+    base7 = delivered_count[7];
+    ack_mode[7] = ACK_HOLD;
+    ing_sync_permille = 0;
+    ing_reserved_permille = 0;
+    ing_offer = 1000;
+    ing_mode = ING_TRAFFIC;
+    stalled = 0;
+    guard = 0;
+    while (stalled < 60) begin
+      tick();
+      stalled = ingress_valid && !ingress_ready ? stalled + 1 : 0;
+      guard++;
+      if (guard > 2000) fail("the ring never backed up behind agent 7");
+    end
+    reg_read(REG_RING_COUNT, value, r0, r1);
+    on_ring = (delivered_count[0] - base0) - (delivered_count[7] - base7);
+    if (value < on_ring || value > on_ring + 1)
+      fail($sformatf("RING_COUNT %08h on a stalled ring with %0d invalidations between stops 0 and 7", value, on_ring));
+    ing_mode = ING_IDLE;
+    release_heads();
+    drain();
+    check_ring_count_idle();
   endtask
 
   task automatic test_sync();
@@ -1738,7 +1797,72 @@ module ivh_tb;
     ing_sync_every = 0;
     drain();
     if (pass_checked < 10) fail($sformatf("only %0d syncs were passed by later invalidations", pass_checked));
+
+    phase = "number window";
+    number_window();
     final_checks();
+  endtask
+
+  // Syncs are offered with the completion port held until the ingress
+  // stalls on them. Invalidations are then offered behind them, and
+  // completions are let out one at a time until the first invalidation
+  // reaches an agent. Every sync carries the same stamp and some are still
+  // waiting, so numbering must stop with the next number 16384 past it.
+  task automatic number_window();
+    logic [15:0] stamp;
+    logic [31:0] value;
+    longint r0;
+    longint r1;
+    int stalled;
+    int guard;
+    int delivered;
+    int completed;
+    agents_fast();
+    drain();
+    stamp = next_seq - 16'd1;
+    cr_mode = READY_NEVER;
+    stalled = 0;
+    guard = 0;
+    while (stalled < 40) begin
+      if (dir_q.size() == 0) begin
+        dir_q.push_back(sync_message(tag_counter));
+        tag_counter = tag_counter + 16'd1;
+      end
+      tick();
+      stalled = ingress_valid && !ingress_ready ? stalled + 1 : 0;
+      guard++;
+      if (guard > 2000) fail("ingress never stalled on syncs with the completion port held");
+    end
+    dir_q.delete();
+
+    ing_sync_permille = 0;
+    ing_offer = 1000;
+    ing_mode = ING_TRAFFIC;
+    delivered = delivered_count[0];
+    guard = 0;
+    while (delivered_count[0] == delivered) begin
+      completed = syncs_completed;
+      cr_mode = READY_ALWAYS;
+      while (syncs_completed == completed) tick();
+      cr_mode = READY_NEVER;
+      tick(30);
+      guard++;
+      if (guard > 20) fail("invalidations never got past the waiting syncs");
+    end
+
+    stalled = 0;
+    guard = 0;
+    while (stalled < 100) begin
+      tick();
+      stalled = ingress_valid && !ingress_ready ? stalled + 1 : 0;
+      guard++;
+      if (guard > 20000) fail("numbering never paused behind a waiting sync");
+    end
+    reg_read(REG_NEXT_SEQUENCE, value, r0, r1);
+    if (value !== {16'd0, stamp + 16'h4000})
+      fail($sformatf("NEXT_SEQUENCE %08h with a sync of stamp %04h waiting, expected %04h", value, stamp, stamp + 16'h4000));
+    cr_mode = READY_ALWAYS;
+    drain();
   endtask
 
   task automatic test_match();
@@ -1776,7 +1900,8 @@ module ivh_tb;
     logic [31:0] value;
     longint r0;
     longint r1;
-    int hold_stop;
+    longint first_held;
+    longint last_held;
     power_on();
     agents_fast();
     make_lines(6);
@@ -1808,28 +1933,37 @@ module ivh_tb;
     clear_flags(REG_ACK_ERROR, 32'hFF);
     check_flags();
 
-    // missing acknowledge at stop 3
-    phase = "missing acknowledge";
-    hold_stop = 3;
-    ack_mode[hold_stop] = ACK_HOLD;
+    // missing acknowledges at every stop
+    phase = "missing acknowledges";
+    for (int s = 0; s < STOPS; s++) ack_mode[s] = ACK_HOLD;
     ing_offer = 900;
     ing_mode = ING_TRAFFIC;
-    while (outst[hold_stop].size() == 0) tick();
-    r0 = inv_deliv[outst[hold_stop][0]][hold_stop];
-    while (cyc < r0 + 850) tick();
+    hold_heads(first_held, last_held);
+    while (cyc < first_held + 850) tick();
     check_flags();
     reg_read(REG_ACK_TIMEOUT, value, r0, r1);
     if (value !== 32'd0) fail($sformatf("ACK_TIMEOUT %08h before 1024 cycles", value));
-    while (cyc < inv_deliv[outst[hold_stop][0]][hold_stop] + TIMEOUT_CYCLES + 20) tick();
-    expect_reg(REG_ACK_TIMEOUT, 32'h08, "ACK_TIMEOUT at stop 3");
+    while (cyc < last_held + TIMEOUT_CYCLES + 20) tick();
+    expect_reg(REG_ACK_TIMEOUT, 32'hFF, "ACK_TIMEOUT at every stop");
     check_flags();
     tick(200);
-    expect_reg(REG_ACK_TIMEOUT, 32'h08, "ACK_TIMEOUT stays set");
-    clear_flags(REG_ACK_TIMEOUT, 32'h08);
+    expect_reg(REG_ACK_TIMEOUT, 32'hFF, "ACK_TIMEOUT stays set");
+    clear_flags(REG_ACK_TIMEOUT, 32'hFF);
     tick(2 * TIMEOUT_CYCLES + 100);
     expect_reg(REG_ACK_TIMEOUT, 32'h00, "ACK_TIMEOUT set again by the same invalidation");
-    agent_fast(hold_stop);
-    for (int i = 0; i < outst[hold_stop].size(); i++) outst_due[hold_stop][i] = cyc + 2;
+    release_heads();
+    tick(300);
+    check_flags();
+
+    // a later head times out again
+    phase = "second missing acknowledges";
+    for (int s = 0; s < STOPS; s++) ack_mode[s] = ACK_HOLD;
+    hold_heads(first_held, last_held);
+    while (cyc < last_held + TIMEOUT_CYCLES + 20) tick();
+    expect_reg(REG_ACK_TIMEOUT, 32'hFF, "ACK_TIMEOUT for a later invalidation");
+    check_flags();
+    clear_flags(REG_ACK_TIMEOUT, 32'hFF);
+    release_heads();
     tick(300);
     check_flags();
 
@@ -1870,6 +2004,38 @@ module ivh_tb;
     agents_fast();
     drain();
     final_checks();
+  endtask
+
+  // Wait until every stop has a held head, and give the earliest and latest delivery edges.
+  task automatic hold_heads(output longint first, output longint last);
+    int guard;
+    bit waiting;
+    guard = 0;
+    do begin
+      tick();
+      guard++;
+      if (guard > 2000) fail("a stop got nothing to hold");
+      waiting = 1'b0;
+      for (int s = 0; s < STOPS; s++) begin
+        if (outst[s].size() == 0) waiting = 1'b1;
+        else if (outst_due[s][0] < NEVER / 4) waiting = 1'b1;
+      end
+    end while (waiting);
+    first = NEVER;
+    last = NONE;
+    for (int s = 0; s < STOPS; s++) begin
+      longint delivered;
+      delivered = inv_deliv[outst[s][0]][s];
+      if (delivered < first) first = delivered;
+      if (delivered > last) last = delivered;
+    end
+  endtask
+
+  task automatic release_heads();
+    agents_fast();
+    for (int s = 0; s < STOPS; s++) begin
+      for (int i = 0; i < outst[s].size(); i++) outst_due[s][i] = cyc + 2;
+    end
   endtask
 
   task automatic test_resets();
@@ -1996,8 +2162,7 @@ module ivh_tb;
     final_checks();
   endtask
 
-  task automatic test_wrap();
-    power_on();
+  task automatic agents_wrap();
     for (int s = 0; s < STOPS; s++) begin
       ack_mode[s] = ACK_RANDOM;
       ack_lo[s] = 1;
@@ -2005,12 +2170,33 @@ module ivh_tb;
       ack_same_edge[s] = 50;
       ready_mode[s] = READY_ALWAYS;
     end
+  endtask
+
+  task automatic test_wrap();
+    power_on();
+    agents_wrap();
     make_lines(32);
     line_cycle = 1'b0;
     ing_offer = 1000;
     ing_sync_every = 997;
     ing_reserved_permille = 1;
     ing_mode = ING_TRAFFIC;
+    while (n_inv < 32768 - 600) tick(50);
+    phase = "ring off at 7FFF";
+    off_with_ones(16'h7FFF);
+    phase = "wrap";
+    while (n_inv < 65536 - 3000) tick(50);
+    phase = "ring off at F7FF";
+    off_with_ones(16'hF7FF);
+
+    // stamps with the top four bits set
+    for (int k = 0; k < STOPS - 1; k++) begin
+      phase = $sformatf("stamp compare at stop %0d near the wrap", k);
+      stamp_at_stop(k, 256);
+    end
+    agents_wrap();
+    ing_mode = ING_TRAFFIC;
+    phase = "wrap";
     while (n_inv < 65536 - 400) tick(50);
     ing_sync_every = 23;
     cr_mode = READY_STRETCH;
@@ -2028,6 +2214,27 @@ module ivh_tb;
     agents_fast();
     drain();
     final_checks();
+  endtask
+
+  // Isolate with every link register holding an all-ones flit numbered
+  // last_seq, so that each clamp bit has a 1 behind it while the ring is off.
+  task automatic off_with_ones(logic [15:0] last_seq);
+    int saved_mode;
+    int count;
+    saved_mode = ing_mode;
+    ing_mode = ING_IDLE;
+    wait_ingress_empty();
+    count = int'(16'(last_seq - next_seq)) + 1;
+    if (count < 2 || count > 4000) fail($sformatf("next number %04h too far from %04h", next_seq, last_seq));
+    for (int i = 0; i < count - 2; i++) dir_q.push_back(inv_message(46'(rnd())));
+    repeat (2) dir_q.push_back({2'b00, {126{1'b1}}});
+    wait_ingress_empty();
+    isolate_start();
+    wait_off();
+    tick(40);
+    expect_reg(REG_POWER_STATUS, STATUS_OFF_RAIL_GOOD, "POWER_STATUS with the ring isolated");
+    power_up_by(1'b0);
+    ing_mode = saved_mode;
   endtask
 
   task automatic test_park();
@@ -2078,9 +2285,169 @@ module ivh_tb;
       $display("INFO period %0d: sync %04h done %0d cycles after its last acknowledge, %0d after its ingress",
                p, tag, bound_complete_edge - bound_acked_edge, bound_complete_edge - bound_accept_edge);
     end
+    for (int k = 0; k < STOPS; k++) begin
+      phase = $sformatf("stamp compare at stop %0d", k);
+      stamp_at_stop(k, 4096);
+    end
+    // stop 7 is left out, since the return register never stalls it
+    for (int k = 0; k < STOPS - 1; k++) begin
+      phase = $sformatf("priority window of stop %0d", k);
+      window_at_stop(k);
+    end
     agents_fast();
     drain();
     final_checks();
+  endtask
+
+  // The token parks at stop k behind 16 held invalidations. The last nine
+  // before the stamp are acknowledged 25 cycles apart, which is longer than
+  // the token needs to get home, so a token let go one number early is seen
+  // completing before the acknowledge. Later ones are held 250 cycles, so one
+  // let go late misses the re-entry bound. Stop k + 1 holds the stamp's own
+  // invalidation 40 cycles longer, so the token must park there again with
+  // the stamp it re-entered with. Padding makes the stamp end in ones up to
+  // the modulus, so that a lost 1 in any of those bits lets it go early.
+  task automatic stamp_at_stop(int k, int modulus);
+    int first_idx;
+    int stamp_idx;
+    int next_stop;
+    int completed_before;
+    int guard;
+    int padding;
+    longint due;
+    longint last_ack;
+    agents_fast();
+    drain();
+    padding = int'((16'(modulus - 16) - next_seq) & 16'(modulus - 1));
+    for (int i = 0; i < padding; i++) dir_q.push_back(inv_message(46'(rnd())));
+    drain();
+
+    next_stop = k + 1;
+    ack_mode[k] = ACK_HOLD;
+    if (next_stop < STOPS) ack_mode[next_stop] = ACK_HOLD;
+    completed_before = syncs_completed;
+    first_idx = n_inv;
+    stamp_idx = first_idx + 15;
+    for (int i = 0; i < 16; i++) dir_q.push_back(inv_message(46'(rnd())));
+    dir_q.push_back(sync_message(16'hD000 + 16'(k)));
+    for (int i = 0; i < 6; i++) dir_q.push_back(inv_message(46'(rnd())));
+    wait_ingress_empty();
+    guard = 0;
+    while (outst[k].size() < 22 || (next_stop < STOPS && outst[next_stop].size() < 22)) begin
+      tick();
+      guard++;
+      if (guard > 200) fail($sformatf("stops %0d and %0d hold %0d and %0d of 22 invalidations",
+                                      k, next_stop, outst[k].size(), next_stop < STOPS ? outst[next_stop].size() : 22));
+    end
+
+    // acknowledge schedule
+    due = cyc + 4;
+    for (int i = 0; i < outst[k].size(); i++) begin
+      if (outst[k][i] > stamp_idx) begin
+        outst_due[k][i] = due + 250;
+      end else begin
+        if (outst[k][i] > stamp_idx - 9) due += 25;
+        outst_due[k][i] = due;
+      end
+    end
+    if (next_stop < STOPS) begin
+      for (int i = 0; i < outst[next_stop].size(); i++) begin
+        if (outst[next_stop][i] < stamp_idx) outst_due[next_stop][i] = cyc + 4 + i;
+        else if (outst[next_stop][i] == stamp_idx) outst_due[next_stop][i] = due + 40;
+        else outst_due[next_stop][i] = due + 250;
+      end
+    end
+
+    guard = 0;
+    while (syncs_completed == completed_before) begin
+      tick();
+      guard++;
+      last_ack = inv_ack[stamp_idx][k];
+      if (next_stop < STOPS && (last_ack == NONE || inv_ack[stamp_idx][next_stop] == NONE)) last_ack = NONE;
+      else if (next_stop < STOPS && inv_ack[stamp_idx][next_stop] > last_ack) last_ack = inv_ack[stamp_idx][next_stop];
+      if (last_ack != NONE && cyc > last_ack + REENTRY_CYCLES)
+        fail($sformatf("sync with stamp %04h still out %0d cycles after its last acknowledge",
+                       inv_seq[stamp_idx], cyc - last_ack));
+      if (guard > 2000) fail("stamp sync never completed");
+    end
+    agent_fast(k);
+    if (next_stop < STOPS) agent_fast(next_stop);
+  endtask
+
+  // Stop k + 1 loads one flit for each acknowledge its agent sends, so the
+  // ring is full back to the ingress and every load there frees exactly one
+  // ingress transfer. A token that re-enters at stop k takes a load and frees
+  // none, until it parks again at stop k + 1. Released outside its window, the
+  // token must let the loads before the window pass, so each of them still
+  // frees a transfer before the next load. It must then take the first load
+  // after the window, which here comes only once the window is over.
+  task automatic window_at_stop(int k);
+    int next_stop;
+    int counted [7];
+    longint window_start;
+    longint release_edge;
+    int offsets [6] = '{-80, -51, -30, -6, 25, 50};   // loads at stop k + 1 around the window
+    next_stop = k + 1;
+    agents_fast();
+    drain();
+    make_lines(16);
+    line_cycle = 1'b0;
+    ing_sync_permille = 0;
+    ing_sync_every = 0;
+    ing_reserved_permille = 0;
+    ing_offer = 1000;
+
+    // The token reaches stop k on an empty ring, since a full one would hold
+    // it at every stop before for that stop's window. Stop k then holds only
+    // the last invalidation before the sync, so its table never fills before
+    // that of stop k + 1.
+    ack_mode[k] = ACK_HOLD;
+    ack_mode[next_stop] = ACK_HOLD;
+    repeat (8) dir_q.push_back(inv_message(46'(rnd())));
+    dir_q.push_back(sync_message(16'hE700 + 16'(k)));
+    wait_ingress_empty();
+    tick(40 + 12 * k);
+    if (outst[k].size() != 8) fail($sformatf("stop %0d holds %0d of 8 invalidations", k, outst[k].size()));
+    for (int i = 0; i < 7; i++) outst_due[k][i] = cyc + i;
+    tick(20);
+    ing_mode = ING_TRAFFIC;
+    tick(150);
+
+    // release clear of the window
+    window_start = next_window(k, cyc + 150);
+    release_edge = window_start - 100;
+    while (cyc < release_edge - 1) tick();
+    counted[0] = ingress_accepts;
+    agent_fast(k);
+    for (int i = 0; i < outst[k].size(); i++) outst_due[k][i] = cyc + i;
+    foreach (offsets[i]) begin
+      while (cyc < window_start + offsets[i] - 1) tick();
+      counted[i + 1] = ingress_accepts;
+      load_once(next_stop);
+    end
+    if (counted[1] != counted[0]) fail($sformatf("stop %0d: ingress moved with stop %0d stalled", k, next_stop));
+    for (int i = 1; i < 5; i++) begin
+      if (counted[i + 1] - counted[i] != 1)
+        fail($sformatf("stop %0d: %0d ingress transfers after the load %0d cycles from its window, so the token left early",
+                       k, counted[i + 1] - counted[i], offsets[i - 1]));
+    end
+    if (counted[6] != counted[5]) fail($sformatf("stop %0d: the token let the first load after its window pass", k));
+
+    ing_mode = ING_IDLE;
+    agent_fast(next_stop);
+    for (int i = 0; i < outst[next_stop].size(); i++) outst_due[next_stop][i] = cyc + i;
+  endtask
+
+  function automatic longint next_window(int k, longint after);
+    longint start;
+    start = after;
+    while (((start - ring_on_edge + WINDOW_OFFSET) % REENTRY_CYCLES) != k * WINDOW_CYCLES) start++;
+    return start;
+  endfunction
+
+  task automatic load_once(int s);
+    inject_q[s].push_back(16'd0);
+    inject_kind[s].push_back(4);
   endtask
 
   task automatic park_sync(logic [15:0] tag, longint limit);
@@ -2279,35 +2646,112 @@ module ivh_tb;
   // SEQUENCE
   initial begin
     #0.05;
+    phase = test_name;
     case (test_name)
       "storm": watchdog_edge = 20000;
       "latency": watchdog_edge = 20000;
       "regs": watchdog_edge = 60000;
-      "sync": watchdog_edge = 30000;
+      "sync": watchdog_edge = 60000;
       "match": watchdog_edge = 30000;
       "acks": watchdog_edge = 40000;
       "resets": watchdog_edge = 30000;
       "wrap": watchdog_edge = 160000;
-      "park": watchdog_edge = 60000;
+      "park": watchdog_edge = 120000;
       "power": watchdog_edge = 40000;
-      default: watchdog_edge = 60000;
-    endcase
-    phase = test_name;
-    case (test_name)
-      "storm": test_storm();
-      "latency": test_latency();
-      "regs": test_regs();
-      "sync": test_sync();
-      "match": test_match();
-      "acks": test_acks();
-      "resets": test_resets();
-      "wrap": test_wrap();
-      "park": test_park();
-      "power": test_power();
-      "random": test_random();
+      "random": watchdog_edge = 60000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_pass();
+  end
+
+  // Every test has its own initial block. The simulator inlines every task
+  // call into the calling process, and one process holding all the tests
+  // took a quarter of an hour to compile.
+  initial begin
+    #0.05;
+    if (test_name == "storm") begin
+      test_storm();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "latency") begin
+      test_latency();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "regs") begin
+      test_regs();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "sync") begin
+      test_sync();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "match") begin
+      test_match();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "acks") begin
+      test_acks();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "wrap") begin
+      test_wrap();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "park") begin
+      test_park();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "power") begin
+      test_power();
+      finish_pass();
+    end
+  end
+
+  initial begin
+    #0.05;
+    if (test_name == "random") begin
+      test_random();
+      finish_pass();
+    end
   end
 
 endmodule
