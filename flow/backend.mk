@@ -31,9 +31,12 @@ define route_stage
 	$(call session,5_1_global_route,$(3) CORNERS="SS FF" ROUTE_STEP=global INPUT_DB=$< \
 	  OUTPUT_DB=$(@D)/5_1_global_route.odb SDC=$(1) TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports \
 	  HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD_TCL) flow/route.tcl)
-	$(call session,5_2_detailed_route,$(3) ROUTE_STEP=detail INPUT_DB=$(@D)/5_1_global_route.odb \
+	$(call session,5_1_reroute,$(3) CORNERS="SS FF" ROUTE_STEP=reroute INPUT_DB=$(@D)/5_1_global_route.odb \
+	  OUTPUT_DB=$(@D)/5_1_reroute.odb SDC=$(1) TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports \
+	  $(OPENROAD_TCL) flow/route.tcl)
+	$(call session,5_2_detailed_route,$(3) ROUTE_STEP=detail INPUT_DB=$(@D)/5_1_reroute.odb \
 	  OUTPUT_DB=$@ SDC=$(1) TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports $(OPENROAD_TCL) flow/route.tcl)
-	grep -E "GRT-0096|Total wirelength|overflow" $(@D)/logs/5_1_global_route.log | tail -n 4
+	grep -E "GRT-0096|Total wirelength|overflow" $(@D)/logs/5_1_global_route.log $(@D)/logs/5_1_reroute.log | tail -n 4
 	grep -E "Number of violations|DRT-0199" $(@D)/logs/5_2_detailed_route.log | tail -n 2
 endef
 

@@ -41,7 +41,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
+# At the top, incremental routing stopped on a wrapped edge usage
+# (GRT-0228), so there every net is routed again globally after repair, and
+# the detailed router takes the nets whose wires were removed.
+set incremental [expr {$repair_moves eq {}}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 {*}$repair_moves
 
@@ -89,7 +95,11 @@ foreach net [dict values $changed] {
   }
 }
 puts "[dict size $changed] nets routed again"
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+} else {
+  global_route -resistance_aware
+}
 detailed_route -output_drc $::env(REPORT_DIR)/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORT_DIR)/6_eco_antennas.rpt
 

@@ -1,5 +1,6 @@
-# Global route and repair with SS and FF loaded (ROUTE_STEP=global), then
-# detailed route and the antenna check (ROUTE_STEP=detail).
+# Global route and repair with SS and FF loaded (ROUTE_STEP=global), global
+# route again after repair (ROUTE_STEP=reroute), then detailed route and the
+# antenna check (ROUTE_STEP=detail).
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/fences.tcl
@@ -28,23 +29,30 @@ foreach inst [$block getInsts] {
 # cells are sparse and its wires long. With the tile's adjustments the west
 # columns beside the tile rows ran out of vertical tracks, global routing
 # took detours of up to 300 um, and setup read -594 ps on the routed wires.
+# The top therefore holds back less of M3 to M7. It holds back more of M2,
+# which had 40% of its long wires at more than twice M4's resistance; at 0.6
+# the same database read -76.7 ps before repair instead of -86.4 ps.
+# Resistance-aware routing of the top's nets then gave -53.0 ps, with setup
+# TNS at -0.9 ns instead of -20.6 ns.
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set route_options {}
 if {$repair_moves eq {}} {
   set_global_routing_layer_adjustment M2 0.5
   set_global_routing_layer_adjustment M3 0.4
   set_global_routing_layer_adjustment M4-$top_layer 0.2
 } else {
-  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M2 0.6
   set_global_routing_layer_adjustment M3 0.2
   set_global_routing_layer_adjustment M4-$top_layer 0.1
+  set route_options -resistance_aware
 }
 
 if {$::env(ROUTE_STEP) eq "global"} {
 
   # GLOBAL ROUTE
   pin_access
-  global_route -congestion_report_file $::env(REPORT_DIR)/5_congestion.rpt -verbose
+  global_route -congestion_report_file $::env(REPORT_DIR)/5_congestion.rpt -verbose {*}$route_options
   estimate_parasitics -global_routing
   report_worst_slack -max
   report_worst_slack -min
@@ -53,10 +61,12 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Only where global route shows a miss, and with the changed nets routed
   # again incrementally. At the top, incremental routing inside repair
   # stopped twice on an edge usage that had wrapped (GRT-0228 and GRT-0229,
-  # usage 65535 against a limit of 3300), so the top repairs on its first
-  # routes and is then routed again in full.
+  # usage 65535 against a limit of 3300). A second global_route in the same
+  # session left the moved pins of 1,000 nets without routes (EST-0026), so
+  # the top repairs on its first routes and is routed again in a session of
+  # its own (ROUTE_STEP=reroute).
+  set incremental [expr {$repair_moves eq {}}]
   if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-    set incremental [expr {$repair_moves eq {}}]
     if {$incremental} {
       global_route -start_incremental
     }
@@ -67,16 +77,30 @@ if {$::env(ROUTE_STEP) eq "global"} {
     detailed_placement
     if {$incremental} {
       global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
+      estimate_parasitics -global_routing
     } else {
-      global_route -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
+      estimate_parasitics -placement
     }
-    estimate_parasitics -global_routing
     global_connect
   }
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
   report_tns -min
+
+} elseif {$::env(ROUTE_STEP) eq "reroute"} {
+
+  # GLOBAL ROUTE AFTER REPAIR
+  # Levels routed incrementally already have their final guides.
+  if {$repair_moves ne {}} {
+    pin_access
+    global_route -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt -verbose {*}$route_options
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
+  }
 
 } else {
 
