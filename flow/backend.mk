@@ -3,6 +3,7 @@
 # load one corner each.
 
 HOLD_MARGIN ?= 10
+DRT_END_ITER ?=
 BACKEND_SCRIPTS := $(PLATFORM_SCRIPTS) flow/backend.mk flow/report_stage.tcl flow/fences.tcl
 CTS_SCRIPTS := $(BACKEND_SCRIPTS) flow/cts.tcl flow/balance_tiles.tcl
 ROUTE_SCRIPTS := $(BACKEND_SCRIPTS) flow/route.tcl
@@ -34,7 +35,7 @@ define route_stage
 	$(call session,5_1_reroute,$(3) CORNERS="SS FF" ROUTE_STEP=reroute INPUT_DB=$(@D)/5_1_global_route.odb \
 	  OUTPUT_DB=$(@D)/5_1_reroute.odb SDC=$(1) TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports \
 	  $(OPENROAD_TCL) flow/route.tcl)
-	$(call session,5_2_detailed_route,$(3) ROUTE_STEP=detail INPUT_DB=$(@D)/5_1_reroute.odb \
+	$(call session,5_2_detailed_route,$(3) ROUTE_STEP=detail DRT_END_ITER=$(DRT_END_ITER) INPUT_DB=$(@D)/5_1_reroute.odb \
 	  OUTPUT_DB=$@ SDC=$(1) TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports $(OPENROAD_TCL) flow/route.tcl)
 	grep -E "GRT-0096|Total wirelength|overflow" $(@D)/logs/5_1_global_route.log $(@D)/logs/5_1_reroute.log | tail -n 4
 	grep -E "Number of violations|DRT-0199" $(@D)/logs/5_2_detailed_route.log | tail -n 2
@@ -99,12 +100,14 @@ $(TOP_DIR)/6_0_eco.odb:
 	$(call eco_stage,$(TOP_SDC),M7,$(TOP_MACROS),--lef $(TILE_VIEWS)/ivh_tile.lef --gds $(TILE_DIR)/6_final.gds)
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the tile first and the top on the
-# routed tile's views, then both sign-off runs and the project checks. Every
+# Both levels from their sources to GDS, the tile first with its ECO stage
+# and the top on the routed tile's views, then both sign-off runs and the
+# project checks. Every
 # step runs even when an earlier judgement fails, and the target fails then.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-tile
+	$(MAKE) eco-tile
 	$(MAKE) TILE_ABSTRACT_SOURCE=$(TILE_DIR)/6_final.odb final-top
 	status=0; \
 	signoff run signoff/ivh_tile.toml || status=1; \

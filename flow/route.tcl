@@ -105,7 +105,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
 } else {
 
   # DETAILED ROUTE
-  detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -verbose 1
+  # DRT_END_ITER stops the router after that many iterations, when a level
+  # has to reach its final files with violations left.
+  set end_iteration {}
+  if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set end_iteration [list -droute_end_iter $::env(DRT_END_ITER)]
+  }
+  detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -verbose 1 {*}$end_iteration
   check_antennas -report_file $::env(REPORT_DIR)/5_antennas.rpt
 }
 
