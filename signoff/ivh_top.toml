@@ -69,3 +69,63 @@ sources.VSS = [
   ["M9", 66.032, 110.100], ["M9", 167.576, 110.100], ["M9", 153.292, 110.100],
   ["M9", 255.536, 110.100],
 ]
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_power_good"]
+to = ["u_power_ctrl.u_sync_rail.stage1"]
+reason = "the package's rail status is asynchronous; two stages, no reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.request", "u_cfg_regs.request_seen"]
+reason = "register port handshake: the request level into clk, the acknowledge level back into cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1"]
+reason = "core reset, asserted and released through two stages on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_sync_cfg.stage1"]
+reason = "register port reset, asserted and released through two stages on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.hold_addr", "u_cfg_regs.hold_wdata", "u_cfg_regs.hold_write"]
+reason = "held on cfg_clk while the request level is up, and read on clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.read_data"]
+to = ["cfg_rdata"]
+reason = "held on clk from the access until the next one, and valid to the host only while cfg_ack, which follows the synchronized acknowledge"
+
+# PORT BITS WITHOUT LOGIC
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]",
+         "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+         "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+         "ingress_data[79]", "ingress_data[80]", "ingress_data[81]", "ingress_data[82]", "ingress_data[83]",
+         "ingress_data[84]", "ingress_data[85]", "ingress_data[86]", "ingress_data[87]", "ingress_data[88]",
+         "ingress_data[89]", "ingress_data[90]", "ingress_data[91]", "ingress_data[92]", "ingress_data[93]",
+         "ingress_data[94]", "ingress_data[95]", "ingress_data[96]", "ingress_data[97]", "ingress_data[98]",
+         "ingress_data[99]", "ingress_data[100]", "ingress_data[101]", "ingress_data[102]", "ingress_data[103]",
+         "ingress_data[104]", "ingress_data[105]", "ingress_data[106]", "ingress_data[107]", "ingress_data[108]",
+         "ingress_data[109]", "ingress_data[110]", "ingress_data[111]", "ingress_data[112]", "ingress_data[113]",
+         "ingress_data[114]", "ingress_data[115]", "ingress_data[116]", "ingress_data[117]", "ingress_data[118]",
+         "ingress_data[119]", "ingress_data[120]", "ingress_data[121]", "ingress_data[122]", "ingress_data[123]",
+         "ingress_data[124]", "ingress_data[125]"]
+reason = "no writable register is wider than 8 bits; message bits 125 to 79 are ignored for both opcodes"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[19]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[25]", "cfg_rdata[26]",
+         "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "read data bits that every register returns as 0"
