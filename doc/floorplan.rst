@@ -195,6 +195,19 @@ the columns, close to the spine. Hard blockages over these parts of the
 columns made the global placer diverge (GPL-0305, GPL-0307), and a die with
 no row at all at some heights stops the detailed placer, so the rows stay.
 
+Clock tree
+~~~~~~~~~~
+
+The top's tree drives the eight tile clock pins, behind the tile clock
+gate, and the home ring registers. The builder balances the tile pins on
+the insertion delay in the tile's Liberty, which still left tile flip-flops
+up to 135 ps from the home ring registers. A step after the tree
+(``flow/balance_tiles.tcl``) therefore puts clock buffers in front of each
+tile pin whose flip-flops arrive early, and in front of the home ring
+registers if they are early, while a stage brings the group nearer the
+latest one. A stage adds about 40 ps at a pin and 20 ps after that, so the
+groups end within about 20 ps of each other at SS.
+
 Strips
 ~~~~~~
 

@@ -141,3 +141,102 @@ for information only. Area is the standard-cell area without taps or fill.
      - n/a
      - 1159.4
      - first_route
+   * - route-2
+     - 043a2f7
+     - tile
+     - placed
+     - +26.3
+     - 0
+     - -36.0
+     - n/a
+     - n/a
+     - 1939.1
+     - route_2
+   * - route-2
+     - 043a2f7
+     - tile
+     - clock tree
+     - +3.3
+     - 0
+     - +7.7
+     - n/a
+     - n/a
+     - 2227.6
+     - route_2
+   * - route-2
+     - 043a2f7
+     - tile
+     - global route
+     - -10.7
+     - -15.8
+     - +7.0
+     - 0
+     - n/a
+     - n/a
+     - route_2
+   * - route-2
+     - 043a2f7
+     - tile
+     - final, extracted
+     - -17.5
+     - -29.0
+     - +6.0
+     - 0
+     - 0
+     - 2248.1
+     - route_2
+   * - route-2
+     - 3df653c
+     - tile
+     - after ECO, extracted
+     - +5.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2253.6
+     - route_2
+   * - route-2
+     - 3dedc5a
+     - top
+     - placed
+     - +10.1
+     - 0
+     - +4.2
+     - n/a
+     - n/a
+     - 1200.3
+     - route_2
+   * - route-2
+     - 3dedc5a
+     - top
+     - clock tree, balanced
+     - -9.7
+     - -738.5
+     - +9.7
+     - n/a
+     - n/a
+     - 1313.0
+     - route_2
+   * - route-2
+     - 34c0d25
+     - top
+     - global route again after repair
+     - -12.0
+     - -22.1
+     - +6.2
+     - 0
+     - n/a
+     - n/a
+     - route_2
+   * - route-2
+     - 3c9ccdc
+     - top
+     - final, extracted
+     - -35.9
+     - -606.8
+     - +10.2
+     - 0
+     - 1625
+     - 1314.2
+     - route_2
