@@ -47,7 +47,7 @@ Open:
   buffers stand; the LVS trace found 51 shorts among them, one of them VDD to
   VSS. The column needs more room or fewer wires before the top can route
   clean (runs/route_2.rst);
-- top setup misses by 35.9 ps at SS (63 endpoints, TNS -606.8 ps), by 5.2 ps
+- top setup misses by 35.9 ps at SS (63 endpoints, -599.6 ps in all), by 5.2 ps
   at `scan_out[9]` and by 9.7 ps in `ring_off`. The worst paths all run from
   the core reset synchronizer through the reset term of the clamp enable and
   the clamp of stop 0's ready into the home node. They may be false (the
