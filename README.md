@@ -17,9 +17,10 @@ The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 ## Status
 
 Bombarral-IVH is **not signed off**. The tile is: its last whole `signoff`
-run gave SIGNOFF PASS (run tile4, commit 3dedc5a). The top is routed but its
-sign-off is open (see below). Each figure names the run in runs/ that gave
-it, and the run table gives its commit.
+run gave SIGNOFF PASS (run tile4, commit 3dedc5a). The top is routed with
+1,625 router violations left, and its whole run gave SIGNOFF FAIL (run top1,
+commit 3c9ccdc, see Open). Each figure names the run in runs/ that gave it,
+and the run table gives its commit.
 
 RTL freeze is declared at commit c49d1ae. A later change to rtl/ names in
 its commit message the report, review or failing test that calls for it.
