@@ -20,3 +20,8 @@ name = "clk"
 modes = ["func"]
 period_ns = 0.8888
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the tile core at 58% utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 3281

@@ -81,3 +81,10 @@ min = 1000
 [[goal]]
 figure = "bench_return_cycles"
 max = 11
+
+# Outline at RTL freeze: two rows of four tiles at their 58% outline, the
+# spine, strips and channels of the plan, and an always-on west end wide
+# enough for the port funnel and the home node
+[[goal]]
+figure = "die_area_um2"
+max = 43000
