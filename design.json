@@ -6,6 +6,7 @@
     "rtl/ivh_sync2.sv",
     "rtl/ivh_reset_sync.sv",
     "rtl/ivh_iso_and.sv",
+    "rtl/ivh_clamp_enable.sv",
     "rtl/ivh_stop_ring.sv",
     "rtl/ivh_token_park.sv",
     "rtl/ivh_agent_table.sv",

@@ -349,6 +349,37 @@ and a write to it has no effect.
      - 0
      - [0] a reserved opcode was received
 
+The access timing below holds with both clocks at their rated frequencies and
+the ``clk`` domain out of reset. The port takes a request at the first
+``cfg_clk`` edge that samples ``cfg_req`` high and ``cfg_ack`` low, but no
+earlier than the fourth edge after the one at which the previous ``cfg_ack``
+was first sampled high. Counted from the edge R that takes the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - Access carried out in the ``clk`` domain
+     - third ``clk`` edge after R, or the fourth when the request's
+       synchronizer resolves late
+   * - ``cfg_ack`` first sampled high (edge A)
+     - ``cfg_clk`` edge R + 4
+   * - ``cfg_ack`` first sampled low
+     - the ``cfg_clk`` edge after the first one that samples ``cfg_req`` low
+   * - Next request taken
+     - ``cfg_clk`` edge A + 4 at the earliest
+
+The crossing's uncertainty stays on the ``clk`` side. Four ``clk`` cycles are
+shorter than one ``cfg_clk`` cycle, so edge R + 1 always samples the finished
+access and A does not vary. A write takes effect from the ``clk`` edge that
+carries it out, and a read returns the register as it stood in the cycle
+before that edge. A requester that lowers ``cfg_req`` at once and raises it
+again as soon as ``cfg_ack`` is low completes one access every 8 ``cfg_clk``
+cycles (40 ns). The wait before the next request lets the previous
+acknowledge clear the port's synchronizer, so that it is never taken for the
+new request.
+
 Power
 -----
 
@@ -442,8 +473,10 @@ while the logic behind it is in reset: ``ingress_ready``,
 ``cfg_ack`` stays low until the access has been carried out.
 
 ``rst_n``
-   Asynchronous input, synchronized in two ``clk`` stages, and at least 4
-   cycles low. It clears the ``clk`` domain: numbering restarts at 0, every
+   Asynchronous input, synchronized in two ``clk`` stages and registered
+   once more, so the ``clk`` domain enters and leaves reset at the third
+   ``clk`` edge after ``rst_n`` falls or rises. It must be at least 4 cycles
+   low. It clears the ``clk`` domain: numbering restarts at 0, every
    register returns to its reset value, the power state goes to OFF and the
    tiles are held in reset. Invalidations and syncs accepted before it are
    dropped without completion. Every agent must discard its queued
@@ -500,6 +533,17 @@ Requests that meet
        which it is releasable, and keeps it until it enters the ring at the
        next load of the stop register. It re-enters within 112 cycles in
        which the downstream stop is ready. It never waits for table room.
+
+Priority windows
+   A stop's window lasts 16 cycles. The stops own their windows in turn,
+   stop 0 first, so each window comes back every 128 cycles. Every stop counts
+   the cycles from the release of ``tile_reset``. The first cycle with it
+   released, which is the last cycle of WAKING, is cycle 0, and stop s owns
+   cycles 16s to 16s + 15 of every 128. At the ports, the first ON cycle,
+   which ends at the first edge E0 at which ``ingress_ready`` is sampled high
+   after WAKING, is cycle 1. Stop s therefore owns the cycle that ends at edge
+   E0 + n when (n + 1) mod 128 lies between 16s and 16s + 15. Every WAKING
+   restarts the count in the same way.
 
 Test
 ----

@@ -451,7 +451,7 @@ Power
 The power states, their transitions and what each means at the ports are
 given in the interface note, section Power. The power controller takes the
 synchronized ``ring_power_good``, ``CONTROL.ISOLATE`` and the return of the
-drain token. The clamp enable, ``tile_reset`` and the tile clock enable are
+drain token. The clamp enables, ``tile_reset`` and the tile clock enable are
 registered from the next state, so each changes at the edge where the state
 does. The ingress hold feeds the registered ``ingress_ready`` from the next
 state in the same way:
@@ -461,7 +461,7 @@ state in the same way:
 
    * - Output
      - Asserted in
-   * - clamp enable (clamps open)
+   * - clamp enable (clamps open), one for each tile
      - ON, DRAINING, the last two cycles of WAKING, and always in shift mode.
        Forced closed while the ``clk`` domain is in reset
    * - ``tile_reset``
@@ -563,6 +563,20 @@ Clamps
    project check of clamp nets (Bombarral-IVH project checks) confirms that
    every tile output drives only tile inputs or clamp data pins, and that
    each clamp stands within 20 um of its pin.
+
+   The clamps of each tile have their own enable (``ivh_clamp_enable``),
+   placed beside the tile's agent-link clamps in its strip. Stop 0's enable
+   also drives the clamp of its ready, and stop 7's the clamps of its
+   return, so each tile is isolated by one signal, 8 in all. An enable is a
+   register that loads the next value of ``clamp_open & ~reset``, ORed with
+   ``test_mode``. The core reset is registered once after its two-stage
+   synchronizer, so the synchronizer's output (``reset_next``) is the reset
+   of the next cycle, and the enables close the clamps in the first cycle
+   of reset exactly as the core sees it. No path runs from the reset tree
+   through the 811 clamps in one cycle, and every enable follows the one
+   synchronizer, so the tiles' clamps never disagree about reset.
+   Synthesis keeps the eight identical registers apart, which it would
+   otherwise merge into one.
 
 Register port
 -------------

@@ -4,7 +4,7 @@
 
 TILE_RTL := $(addprefix rtl/,ivh_pkg.sv ivh_clock_gate.sv ivh_stop_ring.sv ivh_token_park.sv \
   ivh_agent_table.sv ivh_agent_port.sv ivh_tile.sv)
-TOP_RTL := $(addprefix rtl/,ivh_pkg.sv ivh_clock_gate.sv ivh_iso_and.sv ivh_sync2.sv ivh_reset_sync.sv \
+TOP_RTL := $(addprefix rtl/,ivh_pkg.sv ivh_clock_gate.sv ivh_iso_and.sv ivh_clamp_enable.sv ivh_sync2.sv ivh_reset_sync.sv \
   ivh_ingress.sv ivh_sequencer.sv ivh_home_ring.sv ivh_completion.sv ivh_power_ctrl.sv \
   ivh_cfg_regs.sv ivh_l3_pipe.sv ivh_top.sv)
 SYNTH_SCRIPTS := flow/synth.mk flow/synth.tcl

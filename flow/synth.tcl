@@ -33,6 +33,10 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
 read_slang --threads $::env(THREADS) {*}$::env(SYNTH_RTL) --top $top
 hierarchy -check -top $top
 
+# The clamp enables are one register for each tile, all alike, and are
+# placed beside their tiles, so they are kept from being merged.
+setattr -set keep 1 w:*u_clamp_enable.open_state %ci1 {t:$dff} %i
+
 # GENERIC SYNTHESIS
 # Adders are left to ABC as plain gates and never mapped to the kit's full and
 # half adders, which are slow at SS.

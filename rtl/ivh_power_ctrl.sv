@@ -20,7 +20,7 @@ module ivh_power_ctrl
   output logic       clamp_open,
   output logic       tile_reset,
   output logic       tile_clock_enable,
-  output logic       clamp_enable,
+  output logic       clamp_open_next,
   output logic       tile_reset_out
 );
 
@@ -82,6 +82,10 @@ module ivh_power_ctrl
   assign hold_next = state_next[0];
 
   // STATE AND RING CONTROLS
+  // The tiles' clamp enables load clamp_open's next value, reset term
+  // included.
+  assign clamp_open_next = ~reset & (state_next[1] | (waking_next & (wake_count_next >= WAKE_WIDTH'(WAKE_RESET_CYCLES))));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       power_state <= POWER_OFF;
@@ -92,15 +96,13 @@ module ivh_power_ctrl
     end else begin
       power_state <= state_next;
       wake_count <= wake_count_next;
-      clamp_open <= state_next[1] | (waking_next & (wake_count_next >= WAKE_WIDTH'(WAKE_RESET_CYCLES)));
+      clamp_open <= clamp_open_next;
       tile_reset <= (state_next == POWER_OFF) | (waking_next & (wake_count_next < WAKE_WIDTH'(WAKE_CYCLES - 1)));
       tile_clock_enable <= state_next != POWER_OFF;
     end
   end
 
-  // Shift mode opens the clamps and releases the tiles. The reset term closes
-  // the clamps in the first cycle of reset, before clamp_open has cleared.
-  assign clamp_enable = (clamp_open & ~reset) | test_mode;
+  // Shift mode releases the tiles.
   assign tile_reset_out = tile_reset & ~test_mode;
 
 endmodule

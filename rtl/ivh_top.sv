@@ -96,14 +96,21 @@ module ivh_top
   localparam int TILE_SCAN_CHAINS = STOPS * TILE_CHAINS;
 
   // RESETS
+  // The core reset is registered once after its synchronizer, so that the
+  // synchronizer's output gives the clamp enables a cycle of notice.
+  logic reset_next;
   logic reset;
   logic cfg_reset;
 
   ivh_reset_sync u_reset_sync_core (
     .clk        (clk),
     .rst_n_async(rst_n),
-    .reset      (reset)
+    .reset      (reset_next)
   );
+
+  always_ff @(posedge clk) begin
+    reset <= reset_next;
+  end
 
   ivh_reset_sync u_reset_sync_cfg (
     .clk        (cfg_clk),
@@ -120,7 +127,7 @@ module ivh_top
   logic             clamp_open;
   logic             tile_reset;
   logic             tile_clock_enable;
-  logic             clamp_enable;
+  logic             clamp_open_next;
   logic             tile_reset_out;
   logic             isolate;
   logic             drain_returned;
@@ -140,7 +147,7 @@ module ivh_top
     .clamp_open       (clamp_open),
     .tile_reset       (tile_reset),
     .tile_clock_enable(tile_clock_enable),
-    .clamp_enable     (clamp_enable),
+    .clamp_open_next  (clamp_open_next),
     .tile_reset_out   (tile_reset_out)
   );
 
@@ -559,55 +566,74 @@ module ivh_top
   logic                  agent_inv_valid [STOPS];
   logic [FLIT_WIDTH-1:0] agent_inv_data  [STOPS];
 
+  // CLAMP ENABLES
+  // One registered enable for the clamps of each tile, beside its agent
+  // link's clamps in the strip. Stop 0's enable also takes its ready clamp
+  // and stop 7's its return clamps, so each tile is isolated by one signal.
+  // Loaded a cycle ahead from reset_next, an enable closes its clamps in the
+  // first cycle of reset, and no path runs from the reset tree through the
+  // clamps.
+  logic tile_clamp_enable [STOPS];
+
+  for (genvar s = 0; s < STOPS; s++) begin : g_enable
+    ivh_clamp_enable u_clamp_enable (
+      .clk            (clk),
+      .reset_next     (reset_next),
+      .clamp_open_next(clamp_open_next),
+      .test_mode      (test_mode),
+      .clamp_enable   (tile_clamp_enable[s])
+    );
+  end
+
   ivh_iso_and u_clamp_stop0_ready (
     .data_in   (ring_ready[0]),
-    .clamp_open(clamp_enable),
+    .clamp_open(tile_clamp_enable[0]),
     .data_out  (stop0_ready)
   );
 
   ivh_iso_and u_clamp_return_valid (
     .data_in   (return_valid_raw),
-    .clamp_open(clamp_enable),
+    .clamp_open(tile_clamp_enable[7]),
     .data_out  (return_valid)
   );
 
   ivh_iso_and u_clamp_return_token (
     .data_in   (return_token_raw),
-    .clamp_open(clamp_enable),
+    .clamp_open(tile_clamp_enable[7]),
     .data_out  (return_token)
   );
 
   for (genvar s = 0; s < STOPS; s++) begin : g_stop
     ivh_iso_and u_clamp_inv_valid (
       .data_in   (tile_inv_valid[s]),
-      .clamp_open(clamp_enable),
+      .clamp_open(tile_clamp_enable[s]),
       .data_out  (agent_inv_valid[s])
     );
 
     for (genvar b = 0; b < FLIT_WIDTH; b++) begin : g_inv_data
       ivh_iso_and u_clamp_inv_data (
         .data_in   (tile_inv_data[s][b]),
-        .clamp_open(clamp_enable),
+        .clamp_open(tile_clamp_enable[s]),
         .data_out  (agent_inv_data[s][b])
       );
     end
 
     ivh_iso_and u_clamp_ack_error (
       .data_in   (tile_ack_error[s]),
-      .clamp_open(clamp_enable),
+      .clamp_open(tile_clamp_enable[s]),
       .data_out  (ack_error_event[s])
     );
 
     ivh_iso_and u_clamp_ack_timeout (
       .data_in   (tile_ack_timeout[s]),
-      .clamp_open(clamp_enable),
+      .clamp_open(tile_clamp_enable[s]),
       .data_out  (ack_timeout_event[s])
     );
 
     for (genvar c = 0; c < TILE_CHAINS; c++) begin : g_scan
       ivh_iso_and u_clamp_scan_out (
         .data_in   (tile_scan_out[TILE_CHAINS*s+c]),
-        .clamp_open(clamp_enable),
+        .clamp_open(tile_clamp_enable[s]),
         .data_out  (scan_out[TILE_CHAINS*s+c])
       );
     end

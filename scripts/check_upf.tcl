@@ -24,6 +24,39 @@ proc domain_of {name} {
   return $found
 }
 
+# Domains on one switched supply, such as the tiles of the ring, exchange
+# signals without clamps. OpenROAD reads no supply commands, so they are
+# named by the glob in SWITCHED_TOGETHER.
+proc same_supply {first second} {
+  if {![info exists ::env(SWITCHED_TOGETHER)] || $::env(SWITCHED_TOGETHER) eq ""} {
+    return 0
+  }
+  set pattern $::env(SWITCHED_TOGETHER)
+  return [expr {[string match $pattern [$first getName]] && [string match $pattern [$second getName]]}]
+}
+
+# The net that a net is buffered from: placement and repair buffer the
+# isolation signal, so a clamp's enable pin may sit behind buffers.
+proc buffered_from {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # CLAMP FUNCTION
 # Output of a clamp with its enable pin at level and every other input at
 # data, from the Liberty function of the cell.
@@ -176,13 +209,14 @@ if {[catch {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [domain_of [$inst getName]] eq $source} {
+      set sink [domain_of [$inst getName]]
+      if {![$iterm isInputSignal] || $sink eq $source || [same_supply $source $sink]} {
         continue
       }
       set master [$inst getMaster]
       set enable ""
       foreach pin [$inst getITerms] {
-        if {[$pin getNet] eq $signal} {
+        if {[$pin isInputSignal] && [buffered_from [$pin getNet]] eq $signal} {
           set enable [[$pin getMTerm] getName]
         }
       }
@@ -199,9 +233,11 @@ if {[catch {
   }
 
   # RTL CLAMPS
+  # The kit cell of each ivh_iso_and wrapper, by its instance name, since
+  # repair may have resized it.
   set rtl_clamps 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clamp_cell && [domain_of [$inst getName]] eq $top_domain} {
+    if {[string match *u_and [$inst getName]] && [domain_of [$inst getName]] eq $top_domain} {
       incr rtl_clamps
     }
   }

@@ -8,6 +8,7 @@ module ivh_tb;
   localparam int TIMEOUT_CYCLES = 1024;
   localparam int RETURN_CYCLES = 11;
   localparam int WAKING_CYCLES = 10;
+  localparam int RESET_EDGE = 3;            // clk edge after rst_n moves that enters or leaves reset
   localparam int WINDOW_CYCLES = 16;
   localparam int REENTRY_CYCLES = 8 * WINDOW_CYCLES;
   localparam int WINDOW_OFFSET = 1;         // window count at the edge where ingress opens
@@ -800,9 +801,12 @@ module ivh_tb;
       rst_rise = cyc;
       on_reset_rise();
     end
+    // rst_fall and rst_rise are the first edges that sample rst_n moved, and
+    // each edge sees what the one before it loaded. The last reset edge still
+    // loads reset values, so leaving shows one edge later than entering.
     // Flops start unknown at power-on, so the first reset gets two more edges before outputs are judged.
-    in_grace = rst_low && cyc < rst_fall + (rst_fall == 1 ? 4 : 2);
-    in_reset = rst_low ? cyc >= rst_fall + 2 : cyc < rst_rise + 3;
+    in_grace = rst_low && cyc < rst_fall + (rst_fall == 1 ? RESET_EDGE + 2 : RESET_EDGE);
+    in_reset = rst_low ? cyc >= rst_fall + RESET_EDGE : cyc < rst_rise + RESET_EDGE + 1;
 
     // rail
     if (rail_seen && !ring_power_good && !rst_low) on_rail_fall();
@@ -833,7 +837,7 @@ module ivh_tb;
       await_ready_after_reset = 1'b0;
       first_ready_after_reset = cyc;
       ring_on_edge = cyc;
-      if (cyc - rst_rise < 2 + WAKING_CYCLES || cyc - rst_rise > 32)
+      if (cyc - rst_rise < RESET_EDGE + WAKING_CYCLES || cyc - rst_rise > 32)
         fail($sformatf("ingress opened %0d edges after rst_n rose", cyc - rst_rise));
     end
     if (pu_watch == 1 && !ir) begin
@@ -879,7 +883,7 @@ module ivh_tb;
     // Clamps are closed in reset, in OFF and in the first eight cycles of WAKING.
     // The WAKING spans below stop two cycles short of the clamps opening.
     clamps_shut = (in_reset && !in_grace) ||
-                  (!rst_low && rst_rise != NONE && cyc < rst_rise + WAKING_CYCLES - 1) ||
+                  (!rst_low && rst_rise != NONE && cyc < rst_rise + RESET_EDGE + WAKING_CYCLES - 3) ||
                   (pu_watch == 2 ? cyc <= pu_low_start + 5 : cyc >= quiet_from);
 
     // agents
@@ -1156,6 +1160,48 @@ module ivh_tb;
     longint r1;
     reg_read(addr, value, r0, r1);
     if (value !== expected) fail($sformatf("register %02h (%s) read %08h, expected %08h", addr, what, value, expected));
+  endtask
+
+  // One access on a set cfg_clk schedule. cfg_req is first sampled high at
+  // edge first_edge and first sampled low hold edges after cfg_ack. The port's
+  // outputs are read at the falling edge, where they hold the value that the
+  // next rising edge samples.
+  task automatic cfg_timed(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                           input longint first_edge, input int hold,
+                           output logic [31:0] rdata, output longint request_cyc, output longint ack_edge);
+    while (cfg_busy) @(negedge cfg_clk);
+    cfg_busy = 1'b1;
+    if (cfg_edge >= first_edge) fail($sformatf("register request due at cfg_clk edge %0d, now %0d", first_edge, cfg_edge));
+    while (cfg_edge < first_edge - 1) @(negedge cfg_clk);
+    if (cfg_ack) fail("cfg_ack high before the request");
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+
+    // clk edges are counted once both clocks have settled at this edge
+    @(posedge cfg_clk);
+    #0.01;
+    request_cyc = cyc;
+
+    ack_edge = NONE;
+    while (ack_edge == NONE) begin
+      @(negedge cfg_clk);
+      if (cfg_ack) ack_edge = cfg_edge + 1;
+      else if (cfg_edge > first_edge + 40) fail("register request never acknowledged");
+    end
+    rdata = cfg_rdata;
+
+    while (cfg_edge < ack_edge + hold - 1) @(negedge cfg_clk);
+    if (!cfg_ack) fail($sformatf("cfg_ack fell %0d cfg_clk edges after it rose, with cfg_req high", cfg_edge + 1 - ack_edge));
+    cfg_req = 1'b0;
+    cfg_write = 1'(rnd());
+    cfg_addr = 8'(rnd());
+    cfg_wdata = 32'(rnd());
+    @(negedge cfg_clk);
+    if (cfg_ack) fail("cfg_ack still high at the edge after cfg_req was sampled low");
+    cfg_accesses++;
+    cfg_busy = 1'b0;
   endtask
 
   function automatic void flag_compare(int base, int count, logic [31:0] value, longint r0, string name);
@@ -1590,6 +1636,9 @@ module ivh_tb;
     power_on();
     agents_fast();
 
+    phase = "access latency";
+    reg_latency();
+
     // reset values
     phase = "reset values";
     expect_reg(REG_ID, DESIGN_ID, "ID");
@@ -1698,7 +1747,7 @@ module ivh_tb;
 
     // control bit, ring-off numbering and the local count
     phase = "control";
-    isolate_start();
+    isolate_timed();
     wait_off();
     expect_reg(REG_CONTROL, 32'd1, "CONTROL isolate");
     expect_reg(REG_POWER_STATUS, STATUS_OFF_RAIL_GOOD, "POWER_STATUS off");
@@ -1715,6 +1764,87 @@ module ivh_tb;
     tick(100);
     drain();
     final_checks();
+  endtask
+
+  // REGISTER ACCESS LATENCY
+  // Edge pairs (hold, wait) for the accesses after the first: hold is how many
+  // cfg_clk edges cfg_req stays high from the acknowledge, wait how many edges
+  // the next request comes later than the earliest the handshake allows.
+  // Without a wait the request is raised before the port is free again.
+  task automatic reg_latency();
+    logic [31:0] value;
+    longint request_cyc;
+    longint ack_edge;
+    longint last_ack;
+    longint first;
+    longint expected;
+    int hold;
+    int holds [7] = '{1, 1, 2, 1, 3, 1, 1};
+    int waits [7] = '{0, 1, 0, 0, 0, 6, 2};
+    logic [7:0] addr;
+    bit write;
+
+    // an idle port answers four cfg_clk edges after taking the request
+    while (cfg_busy || cfg_edge < cfg_rst_rise_edge + 10) @(negedge cfg_clk);
+    first = cfg_edge + 2;
+    cfg_timed(1'b0, REG_ID, 32'(rnd()), first, 1, value, request_cyc, ack_edge);
+    if (ack_edge != first + 4)
+      fail($sformatf("idle port: cfg_ack first sampled high %0d cfg_clk edges after the request, expected 4", ack_edge - first));
+    if (value !== DESIGN_ID) fail($sformatf("ID read %08h in the latency run", value));
+    last_ack = ack_edge;
+    hold = 1;
+
+    // The next request is taken 4 edges after the previous acknowledge at the
+    // earliest, so one raised as soon as cfg_ack is low waits.
+    foreach (holds[i]) begin
+      first = last_ack + hold + 1 + waits[i];
+      expected = (first > last_ack + 4 ? first : last_ack + 4) + 4;
+      write = i % 3 == 1;
+      addr = i % 3 == 0 ? REG_ID : REG_AGENT_ENABLE;
+      cfg_timed(write, addr, write ? 32'hFFFF_FFFF : 32'(rnd()), first, holds[i], value, request_cyc, ack_edge);
+      if (ack_edge != expected)
+        fail($sformatf("access %0d raised %0d cfg_clk edges after the previous acknowledge: cfg_ack first sampled high %0d edges after that acknowledge, expected %0d",
+                       i, first - last_ack, ack_edge - last_ack, expected - last_ack));
+      if (!write && value !== (addr == REG_ID ? DESIGN_ID : 32'hFF))
+        fail($sformatf("register %02h read %08h in the latency run", addr, value));
+      last_ack = ack_edge;
+      hold = holds[i];
+    end
+  endtask
+
+  // clk edge that first samples ingress_ready low once the watch is set
+  longint ready_watch_from = NEVER;
+  longint ready_low_edge = NONE;
+
+  always @(negedge clk) begin
+    if (cyc >= ready_watch_from && ready_low_edge == NONE && !ingress_ready) ready_low_edge = cyc + 1;
+  end
+
+  // The isolate write is carried out at the third or fourth clk edge after the
+  // cfg_clk edge that takes it. The state decision at the next edge enters
+  // DRAINING, so ingress_ready is first sampled low at the fifth or sixth.
+  task automatic isolate_timed();
+    logic [31:0] unused;
+    longint request_cyc;
+    longint ack_edge;
+    longint first;
+    ing_mode = ING_IDLE;
+    wait_ingress_empty();
+    tick(4);
+    if (ingress_ready !== 1'b1) fail("ingress_ready low on an idle ingress before the isolate write");
+    control_exp = 32'd1;
+    ready_low_edge = NONE;
+    ready_watch_from = cyc;
+    first = cfg_edge + 4;
+    cfg_timed(1'b1, REG_CONTROL, 32'd1, first, 1, unused, request_cyc, ack_edge);
+    dr_low_start = request_cyc;
+    dr_watch = 2;
+    ready_watch_from = NEVER;
+    if (ack_edge != first + 4)
+      fail($sformatf("isolate write: cfg_ack first sampled high %0d cfg_clk edges after the request, expected 4", ack_edge - first));
+    if (ready_low_edge == NONE || ready_low_edge < request_cyc + 5 || ready_low_edge > request_cyc + 6)
+      fail($sformatf("isolate write: ingress_ready first sampled low %0d clk edges after the cfg_clk edge of the request, expected 5 or 6",
+                     ready_low_edge - request_cyc));
   endtask
 
   // Agent 7 holds every acknowledge, so its table fills and the ring backs
@@ -2122,7 +2252,7 @@ module ivh_tb;
     rst_n = 1'b1;
     reg_read(REG_AGENT_ENABLE, value, r0, r1);
     if (value !== 32'hFF) fail($sformatf("AGENT_ENABLE %08h in the first access after rst_n", value));
-    if (r1 < rst_rise + 2) fail("register access answered before the core left reset");
+    if (r1 < rst_rise + RESET_EDGE) fail("register access answered before the core left reset");
     expect_reg(REG_ACK_ERROR, 32'd0, "ACK_ERROR after rst_n");
     wait_ring_on();
     tick(400);
@@ -2145,7 +2275,7 @@ module ivh_tb;
         logic [31:0] v;
         reg_read(REG_ACK_ERROR, v, a0, a1);
         if (v !== 32'd0) fail($sformatf("ACK_ERROR %08h read across rst_n", v));
-        if (a1 < rst_rise + 2) fail("register access answered while the core was in reset");
+        if (a1 < rst_rise + RESET_EDGE) fail("register access answered while the core was in reset");
       end
     join_none
     repeat (12) @(posedge clk);
