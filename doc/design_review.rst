@@ -198,3 +198,96 @@ it. Runs of the testbench are named by their ``+test=`` value.
        only tile inputs or clamp data pins.
      - Clamp-net check (check_clamps); it found 26 faults on the first placed
        top, and the placement fix is not landed yet
+
+West end and clamp enable
+-------------------------
+
+The redesigned west end of the top (Bombarral-IVH floorplan, West end) and
+the registered clamp enables (Bombarral-IVH plan, Clamps) were reviewed
+before they were built, by a reviewer who had only the requirements and the
+two changes, and who worked concrete cases through them (W1 to W10). The
+figures in the review came from the reviewer's own estimates. Each row gives
+the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - The cut table left out the 18.36 um gap between tiles 0 and 7, the
+       only way east along the spine. The L3 bus and about 30 control nets
+       take 302 of its 569 M4 and M6 tracks. With the home node east of the
+       home region, its port and hop wires would take the rest.
+     - serious
+     - The gap is in the cut table. The home node is fenced in the home
+       region, so only the L3 bus and control cross the gap.
+     - Global route of run top2 (congestion map in runs/)
+   * - W2
+     - The ring band beside tile 0 was counted at 22% over M4 and M6, but
+       the hop wires reach their pins on M4 only.
+     - minor
+     - The table gives 98 of 262 M4 tracks (37%).
+     - Floorplan note
+   * - W3
+     - Every bump over the home region carried VDD, so the region's VSS
+       came from bumps 35 to 59 um east, over the tiles' own west-end VSS
+       rise: about 39 to 55 mV in a resistor model against 12.6 mV.
+     - serious
+     - The home region's bumps carry VSS in the rows over the tiles and VDD
+       at the spine.
+     - Static IR of run top2 (sign-off ir)
+   * - W4
+     - Hold of the hops to stop 0 and from stop 7 at FF: the tiles' hold
+       delay sits on one side of each tile, so one home hop may lack it.
+     - medium
+     - Hold repair at the top covers the home registers' side, and flat
+       timing reports every hop at FF.
+     - Sign-off slack and flat timing of run top2
+   * - W5
+     - No tree target was set for the home registers against the tiles'
+       insertion, so a home hop could exceed the 40 ps skew.
+     - medium
+     - The balance step after the tree (Bombarral-IVH floorplan, Clock
+       tree) brings the home ring registers to the tiles' flip-flops, and
+       stops the run if the gap is beyond a few stages.
+     - Flat timing hop skew of run top2
+   * - W6
+     - Port registers beside the clock pin arrive early against the mean
+       arrival, which endangers output hold.
+     - medium
+     - Hold is repaired against the port budgets at SS and FF in the flow.
+     - Sign-off slack of run top2
+   * - W7
+     - ``scan_out[9]`` missed its 100 ps budget by 5.2 ps through the
+       reset term, and the new pins add wire.
+     - medium
+     - The reset term no longer reaches the clamps in the same cycle.
+     - Sign-off slack of run top2
+   * - W8
+     - With a synchronizer of ``rst_n`` beside each group of clamps, up to
+       385 um of wire apart, a group closed a cycle after the core in 9 to
+       28% of reset assertions, and a short pulse could reach some
+       synchronizers and not others.
+     - serious
+     - One synchronizer, with the core reset registered once after it. The
+       enables load the synchronizer's output, a cycle ahead, so every
+       clamp closes in the first cycle of reset with the core.
+     - ``test=resets``, sign-off crossings of run top2
+   * - W9
+     - A one-cycle path still runs from the core's reset into the enables
+       through ``clamp_open_next``.
+     - minor
+     - It ends at one register beside each tile and is timed as usual.
+     - Sign-off slack of run top2
+   * - W10
+     - The enable registers looked unscanned, and the synchronizers were
+       written inline instead of through the wrapper.
+     - medium
+     - The enables are ordinary scan flip-flops in the top's chains, and
+       the one synchronizer is ``ivh_reset_sync``.
+     - Scan shift check of run top2

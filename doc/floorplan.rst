@@ -143,10 +143,11 @@ From south to north, in um:
      - 0.54
      -
 
-From west to east the die holds a 10.8 um column, a 1.08 um halo, the four
-tiles with 5.4 um channels, a halo and another 10.8 um column. Tile origins
-are moved by at most 0.048 um so that the tiles' pins fall on the top's M4
-and M5 tracks. The die is 320.166 um by 124.200 um.
+From west to east the die holds the 27.0 um home region, a 1.08 um halo,
+the four tiles with 5.4 um channels, a halo and a 10.8 um east column. Tile
+origins are moved by at most 0.048 um so that the tiles' pins fall on the
+top's M4 and M5 tracks. The die is 336.582 um by 124.200 um (41,803 um2,
+against the 43,000 um2 outline of the specification).
 
 Spine height
 ~~~~~~~~~~~~
@@ -169,10 +170,8 @@ um2. The plan's 14,000 instances at the current mean cell area of the top
 leaves the spine well under half full. The current top netlist has 6,222
 cells in 781 um2.
 
-The other west ports do not fit in the spine's height. They are packed two
-M4 tracks apart against the spine's edges: the ingress port above the spine
-and the completion port, register port, reset, ring supply status, clock
-and test ports below it, within 15 um of the spine.
+The other west ports do not fit in the spine's height. They stand on the
+home region's west edge, as given under West end.
 
 Channels and columns
 ~~~~~~~~~~~~~~~~~~~~
@@ -185,15 +184,104 @@ reach the pins on both edges without jogs, and narrow enough that each hop
 is about a tile width plus 8%. The specification allows 12 um.
 
 The hop from stop 3 to stop 4 runs vertically in the east column, 98 wires
-on M5 and M7. On every other M5 track they need 9.4 um, so the columns are
-10.8 um wide. An always-on cell in a column beside a tile row is fed only
-along the vertical M7 and M9 straps between the spine and a strip, and our
-first estimate showed 4.7% of drop on home node flops placed 20 um above the
-spine. The home node's ring ends are therefore fenced into the spine, and the
-west ports are packed against the spine, so that only their buffers stand in
-the columns, close to the spine. Hard blockages over these parts of the
-columns made the global placer diverge (GPL-0305, GPL-0307), and a die with
-no row at all at some heights stops the detailed placer, so the rows stay.
+on M5 and M7. On every other M5 track they need 9.4 um, so the east column
+is 10.8 um wide.
+
+West end
+~~~~~~~~
+
+The first routed top had a 10.8 um west column. The L3 input pins fill the
+spine's west edge, so the ingress pins stood in that column just above the
+spine and the completion, register, scan and control pins just below it.
+The ring pins of stops 0 and 7 stand at the same heights on the tiles' west
+edges (every third M4 track from 1.6 um to 15.6 um off the spine side).
+Above the spine, 130 ingress wires and the 98 wires of the hop into stop 0
+therefore took 228 of the 291 M4 tracks of one 14 um band and crossed each
+other there, beside the port buffers. Detailed routing left 1,625
+violations in that band (x 4 to 7 um, y 70 to 83 um), with 51 shorts, 14
+DRC rules broken and the worst static drop of VDD and VSS, since cells
+there were fed only along the M7 and M9 straps from the spine.
+
+The west end is now a home region on VDD, 27.0 um wide and the full height
+of the core, with its own rows, straps and bumps:
+
+* The home node stands in the home region, fenced there with its logic,
+  the clamps of stop 0's ready and stop 7's return, and the buffers placed
+  inside. East of the
+  region the only way along the spine is the 18.36 um gap between tiles 0
+  and 7, which the L3 bus alone half fills (see the table below).
+* The hops to stop 0 and from stop 7 keep the bands beside the spine to
+  themselves. The injection register and the return clamps are pulled to the
+  ring pins (37.3 um to 51.3 um for stop 7, 72.9 um to 86.9 um for stop 0), so
+  each hop wire runs straight on M4 to its tile pin.
+* The ingress pins start 2.16 um above the ring pins of stop 0 (from 89.1 um
+  up, 130 pins two M4 tracks apart, to 101.5 um). The completion, register,
+  scan, reset and supply status pins start 2.16 um below those of stop 7
+  (from 35.1 um down, 153 pins, to 20.5 um). Their port buffers and
+  registers are placed beside them in the home region. The clock pin alone
+  stays at the spine's south edge (52.9 um), nearest to the spine and both
+  tile rows, so that the tree's trunk stays short.
+* The tile rows' M8 bands carry VDD as well as VDD_RING and VSS. The bump
+  column over the home region (x = 14.04 um) carries VDD at the spine (y =
+  62.1 um) and VSS in the rows over the tiles (y = 14.1 and 110.1 um), so
+  that the region has both nets of its own and the tiles' west ends get VSS
+  close by.
+
+The track budget at the home region's worst cuts, for global routing
+(track counts after the strap keep-outs and the layer adjustments of the
+top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Layers across it
+     - Tracks
+     - Wires
+     - Use
+   * - spine's north edge, across the home region (27.0 um)
+     - M3, M5, M7
+     - 600 + 467 + 334 = 1,401
+     - 130 ingress, 98 of the hop into stop 0 at most, about 10 clock,
+       reset and enable
+     - 17%
+   * - spine's south edge, across the home region (27.0 um)
+     - M3, M5, M7
+     - 1,401
+     - 153 ports, 4 of the hop from stop 7 and its ready
+     - 11%
+   * - gap between tiles 0 and 7, east of the home region (18.36 um)
+     - M4, M6
+     - 344 + 225 = 569
+     - 272 L3 bits, about 30 clock, reset, test, scan, enable and tile
+       control
+     - 53%
+   * - tile 0's west edge, ring band (14.0 um)
+     - M4 (pins)
+     - 262
+     - 98 hop wires, on M4 only
+     - 37%
+   * - tile 7's west edge, ring band (14.0 um)
+     - M4 (pins)
+     - 262
+     - 4 hop wires
+     - 2%
+
+The gap holds only what must go east, because the home node is fenced west
+of it. With the home node in the spine east of the region, the ingress,
+completion, register and hop wires would cross the gap as well and fill it.
+The straps taken off are the M5 pairs every 5.4 um (0.312 um each), the M7
+pairs every 12 um (1.288 um each) and the M6 pairs every 5.4 um; M8 and M9
+carry no signals. The layer adjustments are 0.2 on M3 and 0.1 on M4 to M7
+(Bombarral-IVH constraints, routing). The ingress and completion wires cross
+the ring bands vertically, on M3, M5 and M7, and so never share a track
+with a hop wire.
+
+The home region's rows hold about 3,300 um2, against about 1,300 um2 for
+every top cell, so its utilization follows from the placer's pull towards
+the pins and the spine, not from its size. Hard blockages over parts of the
+columns made the global placer diverge in an earlier floorplan (GPL-0305,
+GPL-0307), so the rows cover the whole region.
 
 Clock tree
 ~~~~~~~~~~
@@ -231,7 +319,8 @@ Fences
      - Area
    * - ``agent_link_<s>``
      - exclusive
-     - clamps and buffers of agent link s, and its port buffers
+     - clamps and buffers of agent link s, its port buffers and the
+       enable of tile s's clamps
      - the strip over or under tile s
    * - ``l3_stage1``
      - inclusive
@@ -242,11 +331,12 @@ Fences
      - inclusive
      - the 272 flops driving ``l3_out_data``
      - as stage 1, three quarters from the west edge
-   * - ``home_ring``
-     - inclusive
-     - the injection register that drives stop 0, the clamps of stop 7's
-       return and of stop 0's ready, and the flops behind them
-     - the spine's west 21.6 um, beside the ring pins of stops 0 and 7
+   * - ``home``
+     - exclusive
+     - every cell of the top but the L3 stages, the agent links, the clamps
+       beside the tiles' control pins, the tie cells and the tile clock
+       gate, and the tree, port and repair buffers placed inside
+     - the home region, the core's full height
 
 Each edge segment of the L3 bus has 888.8 - 445 - 27 = 417 ps and the middle
 segment a full cycle less uncertainty, 862 ps. At the quarter points the
@@ -305,30 +395,35 @@ rule needs. The top routes no signal above M7, so M8 and M9 belong to the
 grid:
 
 * M8 runs across the die in bands: VDD and VSS over the strips and the
-  spine, VDD_RING and VSS over the tile rows, so that all four tiles of a row
-  share the row's bumps. The straps are 2.0 um, the kit's widest M8, 1.0 um
-  apart as the wide-metal rule asks, and 0.9 um in the strips.
+  spine, VDD_RING, VSS, VDD and VSS over the tile rows, so that all four
+  tiles of a row share the row's bumps and the home region gets VDD beside
+  the tile rows. The straps are 2.0 um, the kit's widest M8, 1.0 um apart as
+  the wide-metal rule asks, and 0.9 um in the strips.
 * M9 straps are 2.6 um wide at a 12 um pitch: VDD_RING and VSS over each
   tile, VDD and VSS elsewhere. Vias between M8 and M9 are 0.114 um apart.
-* One VDD_RING M9 strap in each column joins the two tile rows across the
-  spine, so that VDD_RING is one grid on the die.
+* One VDD_RING M9 strap in the home region and one in the east column join
+  the two tile rows across the spine, so that VDD_RING is one grid on the
+  die.
 * The strips have no bump of their own. A VDD M9 strap down the middle of
   a channel joins a strip's M8 pair to the spine's, so that a strip is fed
   between the tiles and not only from the columns. Our first estimate, with
   the strips fed only from the columns, showed 4.3% of drop in the middle of
   the north strip. A channel under a spine bump of another net gets no such
-  strap, since it would take that bump's M9; this leaves the outer two
-  channels of each row.
+  strap, since it would take that bump's M9. The north and south rows' feeds
+  in one channel share one centre, because the rows' tiles stand a few nm
+  apart and two overlapping straps that far apart left an M9 notch under 40
+  nm at the spine's edge.
 * M8 and M9 get the extraction rules' resistance (PSM-0021 otherwise).
 
 Bumps
 ~~~~~
 
 The bumps stand on a 48 um pitch along each row and each column, staggered,
-with one row centred on the spine. The rows above and below stand over the
-tile rows. A bump over a tile row carries VDD_RING or VSS, any other VDD or
-VSS, in turn along its row from the west, so that the home node at the
-spine's west end has a VDD bump. Each bump is a set of pins on the M9 straps of
+with one row centred on the spine and one column centred on the home
+region. The rows above and below stand over the tile rows. A bump over a
+tile row carries VDD_RING or VSS, any other VDD or VSS, in turn along its row
+from the west. The home region's column carries VDD at the spine and VSS in
+the other two rows. Each bump is a set of pins on the M9 straps of
 its net under its 16 um pad, so the grid is fed at the bumps and not along
 every strap. ``build/ivh_top/reports/bumps.txt`` lists every feed point.
 
@@ -344,16 +439,16 @@ every strap. ``build/ivh_top/reports/bumps.txt`` lists every feed point.
      - 590 mA
      - 42 mA
    * - VSS
-     - 15
+     - 16
      - 617 mA
-     - 41 mA
+     - 39 mA
    * - VDD
      - 4
      - 27 mA
      - 7 mA
 
 The count is set by the array, not by current: a 48 um array over this die
-has 33 sites. Per bump the storm bound stays under 50 mA, the figure we
+has 35 sites. Per bump the storm bound stays under 50 mA, the figure we
 assume for a bump at this pitch until the package sets it.
 
 Drop estimate

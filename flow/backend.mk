@@ -110,9 +110,11 @@ signoff:
 	$(MAKE) eco-tile
 	$(MAKE) TILE_ABSTRACT_SOURCE=$(TILE_DIR)/6_final.odb final-top
 	status=0; \
+	$(MAKE) check-bump-sources || status=1; \
 	signoff run signoff/ivh_tile.toml || status=1; \
 	signoff run signoff/ivh_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 .PHONY: cts-tile route-tile final-tile cts-top route-top final-top final

@@ -89,6 +89,11 @@ foreach pin $tile_pins {
 }
 puts [format "BALANCE home ring registers %d at %.1f ps, tile insertion %.1f ps, target %.1f ps" \
   [llength $home_clock_pins] [home_arrival] $insertion $target]
+# A few stages close the usual gap. A larger one means a broken tree, which
+# stages would only hide.
+if {$target - [home_arrival] > 150.0} {
+  error "home ring registers [format %.1f [home_arrival]] ps against a target of [format %.1f $target] ps: the tree is broken"
+}
 
 # DELAY STAGES
 foreach pin $tile_pins {

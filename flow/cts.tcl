@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 # A level with tiles repairs without pin swaps and gate clones, which would
 # reconnect a clamp's input on its dont_touch net (ODB-0373).
 set repair_moves {}
+set design_margins {}
 set has_tiles 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -21,6 +22,16 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# The top's long nets came out of routing with up to a third more slew than
+# the placement estimate, so they are repaired with a margin. The Liberty
+# views of the tiles give their input pins no slew limit, so a long wire
+# into a tile is buffered by length: scan_in[7] reached tile 3 over 300 um
+# of bare wire and missed setup by 58.7 ps.
+if {$has_tiles} {
+  set design_margins {-slew_margin 25 -cap_margin 20 -max_wire_length 120}
+}
+# Repair buffers over a tile are legalized up to 35 um away.
+set legalize_options [expr {$has_tiles ? {-max_displacement {80 40}} : {}}]
 
 # CLOCK TREE
 # LVT buffers, with clock wires estimated on M5. The tree's root nets get no
@@ -29,7 +40,7 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 adopt_into_fences $block
-detailed_placement
+detailed_placement {*}$legalize_options
 
 # CONSTRAINTS AGAINST THE TREE
 # The port budgets count from the mean clock arrival, which the SDC measures
@@ -49,11 +60,11 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$repair_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30 {*}$repair_moves
 adopt_into_fences $block
-detailed_placement
+detailed_placement {*}$legalize_options
 optimize_mirroring
 check_placement -verbose
 

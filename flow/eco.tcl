@@ -18,9 +18,11 @@ set block [ord::get_db_block]
 # A level with tiles repairs without pin swaps and gate clones, which would
 # reconnect a clamp's input on its dont_touch net (ODB-0373).
 set repair_moves {}
+set legalize_options {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set repair_moves {-skip_pin_swap -skip_gate_cloning}
+    set legalize_options {-max_displacement {80 40}}
     break
   }
 }
@@ -61,7 +63,7 @@ dict for {name cell} $placed {
   }
 }
 adopt_into_fences $block
-detailed_placement
+detailed_placement {*}$legalize_options
 foreach name [dict keys $placed] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {

@@ -12,6 +12,11 @@ def plain_name(bterm):
     return bterm.getName().replace("\\", "")
 
 
+def plain_inst_name(inst):
+    """Instance name without the escapes of its generate scopes."""
+    return inst.getName().replace("\\", "")
+
+
 def is_flop(inst):
     return bool(FLOP_MASTER.match(inst.getMaster().getName()))
 

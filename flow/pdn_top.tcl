@@ -46,15 +46,17 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 strap_pairs core M7 {VDD VSS} -pitch [dict get $settings grid.m7.pitch] -offset [dict get $settings grid.m7.offset]
 
-# The top routes no signal above M7, so M8 is filled with as many pairs as
-# fit each band. Pairs stand a spacing apart, and half a spacing in from the
-# band's edges, so that neighbouring bands keep the wide-metal spacing.
-foreach {band nets rule} {south_strip {VDD VSS} m8_strip south_band {VDD_RING VSS} m8 spine {VDD VSS} m8
-                          north_band {VDD_RING VSS} m8 north_strip {VDD VSS} m8_strip} {
+# The top routes no signal above M7, so M8 is filled with as many groups as
+# fit each band. Groups stand a spacing apart, and half a spacing in from the
+# band's edges, so that neighbouring bands keep the wide-metal spacing. The
+# tile rows' bands also carry VDD, which feeds the home region beside tiles 0
+# and 7 from its own bumps.
+foreach {band nets rule} {south_strip {VDD VSS} m8_strip south_band {VDD_RING VSS VDD VSS} m8 spine {VDD VSS} m8
+                          north_band {VDD_RING VSS VDD VSS} m8 north_strip {VDD VSS} m8_strip} {
   lassign [dict get $outline $band] low high
   set width [dict get $settings grid.$rule.width]
   set spacing [dict get $settings grid.$rule.spacing]
-  set pair [expr {2 * $width + $spacing}]
+  set pair [expr {[llength $nets] * ($width + $spacing) - $spacing}]
   set pairs [expr {max(1, int(($high - $low) / ($pair + $spacing)))}]
   set pitch [expr {($high - $low) / $pairs}]
   # pdngen places a pair's first strap at the offset, but checks the offset

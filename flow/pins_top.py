@@ -15,7 +15,7 @@ from top_geometry import TopGeometry
 
 L3_EDGE_CLEARANCE_UM = 0.3
 WEST_NORTH = ["ingress_*"]
-WEST_SOUTH = ["clk", "rst_n", "ring_power_good", "completion_*", "cfg_*", "test_mode",
+WEST_SOUTH = ["rst_n", "ring_power_good", "completion_*", "cfg_*", "test_mode",
               "scan_enable", "scan_in*", "scan_out*"]
 AGENT_PORT = re.compile(r"^agent(\d+)_(inv|ack)_(.*)$")
 
@@ -30,6 +30,21 @@ def place_west_group(block, layer, names, start, step):
         target = start + index * step
         pins.place(block, bterm, layer, "west", min(grid, key=lambda track: abs(track - target)))
     return len(bterms)
+
+
+def ring_bands(block, geometry):
+    """Heights (dbu) spanned by the ring pins of the two tiles at the west end."""
+    north_name = geometry.names["north"][0]
+    south_name = geometry.names["south"][0]
+    bands = []
+    for name in (north_name, south_name):
+        inst = block.findInst(name)
+        boxes = [iterm.getBBox() for iterm in inst.getITerms()
+                 if iterm.getMTerm().getName().startswith("ring_") and iterm.getNet() is not None]
+        if not boxes:
+            raise SystemExit(f"{name} has no connected ring pins")
+        bands.append((min(box.yMin() for box in boxes), max(box.yMax() for box in boxes)))
+    return bands
 
 
 def main(input_db, output_db):
@@ -64,16 +79,23 @@ def main(input_db, output_db):
         pins.place(block, bus_out[plain_name(bterm).replace("l3_in_data", "")], layer, "east", y)
 
     # OTHER WEST PORTS
-    # Packed against the spine from its edges outwards, beside the tile rows
-    # where the columns hold no cells, so that each wire to its port buffer
-    # in the spine stays short. The clock is next to the spine.
+    # The band beside the spine is left to the home ring's hops, which run
+    # straight across the home region to the ring pins of stops 0 and 7. The
+    # other west ports are packed outwards from a clearance beyond those
+    # pins: ingress above and the rest below. The clock alone stays at the
+    # spine's edge, the nearest point to both tile rows and the spine.
     west_layer = tech.findLayer(top["west_pin_layer"])
     step = round(top["west_pin_pitch_um"] * um)
-    north_start = round((geometry.spine[1] + geometry.halo) * um)
-    south_start = round((geometry.spine[0] - geometry.halo) * um)
-    count = place_west_group(block, west_layer, WEST_NORTH, north_start, step)
+    clearance = round(top["west_pin_clearance_um"] * um)
+    north_ring, south_ring = ring_bands(block, geometry)
+    north_start = north_ring[1] + clearance
+    south_start = south_ring[0] - clearance
+    count = place_west_group(block, west_layer, ["clk"], round((geometry.spine[0] - geometry.halo) * um), step)
+    count += place_west_group(block, west_layer, WEST_NORTH, north_start, step)
     count += place_west_group(block, west_layer, WEST_SOUTH, south_start, -step)
-    print(f"{len(bus_in)} L3 bits on each side, {count} other ports on the west edge")
+    print(f"{len(bus_in)} L3 bits on each side, {count} other ports on the west edge, "
+          f"ring pins of stops 0 and 7 between {north_ring[0] / um:.3f}-{north_ring[1] / um:.3f} "
+          f"and {south_ring[0] / um:.3f}-{south_ring[1] / um:.3f} um")
 
     # AGENT LINKS
     # Straight above (stops 0 to 3) or below (stops 4 to 7) the tile's pin.

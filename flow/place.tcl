@@ -36,6 +36,11 @@ if {$tile_nets > 0} {
 # without them.
 set repair_moves [expr {$tile_nets > 0 ? {-skip_pin_swap -skip_gate_cloning} : {}}]
 
+# Repair buffers on long top nets, such as scan links between a strip and
+# the spine, can land over a tile, up to 35 um from the nearest row, so the
+# top legalizes them further than the default 27 um.
+set legalize_options [expr {$tile_nets > 0 ? {-max_displacement {80 40}} : {}}]
+
 # CLAMPS BESIDE THEIR TILE PINS
 # Each clamp that a tile output reaches is moved to the row point nearest
 # the pin, inside its fence if it has one, and legalized there. Later
@@ -129,7 +134,12 @@ proc report_clamps {block} {
 if {$::env(PLACE_STEP) eq "global"} {
 
   # GLOBAL PLACEMENT
-  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+  # At the top, the timing-driven mode's repair buffers join no fence, so
+  # with the home node fenced they were packed against the fence's edge and
+  # the placer diverged (GPL-0305). The top is placed for wire length and
+  # repaired afterwards.
+  set placement_options [expr {$tile_nets > 0 ? {} : {-timing_driven}}]
+  global_placement {*}$placement_options -density $::env(PLACE_DENSITY)
   estimate_parasitics -placement
   report_worst_slack -max
 
@@ -142,7 +152,7 @@ if {$::env(PLACE_STEP) eq "global"} {
   # CLAMPS
   if {[place_clamps $block] > 0} {
     adopt_into_fences $block
-    detailed_placement
+    detailed_placement {*}$legalize_options
     report_clamps $block
   }
 
@@ -150,13 +160,13 @@ if {$::env(PLACE_STEP) eq "global"} {
   estimate_parasitics -placement
   repair_design
   adopt_into_fences $block
-  detailed_placement
+  detailed_placement {*}$legalize_options
 
   # SETUP REPAIR AT SS
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose {*}$repair_moves
   adopt_into_fences $block
-  detailed_placement
+  detailed_placement {*}$legalize_options
   optimize_mirroring
   check_placement -verbose
   report_clamps $block

@@ -102,9 +102,15 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TILE_VIEWS)/ivh_tile.lef \
     $(call stamp,place_top,$(PLACE_SCRIPTS) $(TOP_SDC_FILES))
 	$(call place_stage,$(TOP_SDC),$(TOP_DENSITY),$(TOP_MACROS))
 
-# The L3 team's pin order, read back from the top floorplan.
-doc/l3_pin_order.rst: $(TOP_DIR)/2_floorplan.odb flow/l3_pin_order.py
-	$(OPENROAD_PY) flow/l3_pin_order.py $< $@
+# BUMP FEED POINTS
+# The top's sign-off configuration carries the feed points of the top's
+# floorplan: bump-sources writes them, check-bump-sources fails on a stale
+# copy.
+.PHONY: bump-sources check-bump-sources
+bump-sources: $(TOP_DIR)/2_floorplan.odb
+	$(PYTHON_EXE) flow/bump_sources.py $(TOP_DIR)/reports/bumps.txt signoff/ivh_top.toml
+check-bump-sources: $(TOP_DIR)/2_floorplan.odb
+	$(PYTHON_EXE) flow/bump_sources.py $(TOP_DIR)/reports/bumps.txt signoff/ivh_top.toml --check
 
 # LAYOUT PICTURES
 # KLayout draws a stage's DEF without a display.
@@ -116,6 +122,17 @@ $(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.odb flow/write_def.tcl flow/layout_imag
 
 $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.odb $(TILE_VIEWS)/ivh_tile.lef flow/write_def.tcl flow/layout_image.py
 	$(call draw,$(TILE_VIEWS)/ivh_tile.lef)
+
+# The global-route congestion map of the top, after repair, with the top's
+# layer adjustments of flow/route.tcl.
+TOP_ADJUSTMENTS := M2=0.6 M3=0.2 M4=0.1 M5=0.1 M6=0.1 M7=0.1
+$(TOP_DIR)/reports/5_congestion.png: $(TOP_DIR)/5_1_reroute.odb $(TILE_VIEWS)/ivh_tile.lef flow/write_def.tcl \
+    flow/congestion_map.tcl flow/congestion_image.py
+	INPUT_DB=$< BIN_UM=2.7 ADJUSTMENTS="$(TOP_ADJUSTMENTS)" OUTPUT_CSV=$(@:.png=.csv) \
+	  $(OPENROAD_TCL) flow/congestion_map.tcl > $(@:.png=.log) 2>&1
+	INPUT_DB=$< OUTPUT_DEF=$(@:.png=.def) $(OPENROAD_TCL) flow/write_def.tcl >> $(@:.png=.log) 2>&1
+	$(PYTHON_EXE) flow/congestion_image.py $(@:.png=.csv) $(@:.png=.def) $@ $(TILE_VIEWS)/ivh_tile.lef
+	rm -f $(@:.png=.def)
 
 .PHONY: images
 images: $(foreach level,$(TILE_DIR) $(TOP_DIR),$(level)/reports/2_floorplan.png $(level)/reports/3_place.png)

@@ -16,9 +16,13 @@ set block [ord::get_db_block]
 # A level with tiles repairs without pin swaps and gate clones, which would
 # reconnect a clamp's input on its dont_touch net (ODB-0373).
 set repair_moves {}
+set design_margins {}
+set legalize_options {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set repair_moves {-skip_pin_swap -skip_gate_cloning}
+    set design_margins {-slew_margin 25 -cap_margin 20 -max_wire_length 120}
+    set legalize_options {-max_displacement {80 40}}
     break
   }
 }
@@ -65,16 +69,17 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # session left the moved pins of 1,000 nets without routes (EST-0026), so
   # the top repairs on its first routes and is routed again in a session of
   # its own (ROUTE_STEP=reroute).
+  # The top always repairs here, for the slew of its long routed nets.
   set incremental [expr {$repair_moves eq {}}]
-  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || !$incremental} {
     if {$incremental} {
       global_route -start_incremental
     }
-    repair_design
+    repair_design {*}$design_margins
     repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 30 {*}$repair_moves
     adopt_into_fences $block
-    detailed_placement
+    detailed_placement {*}$legalize_options
     if {$incremental} {
       global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_congestion_repair.rpt
       estimate_parasitics -global_routing

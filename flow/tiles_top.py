@@ -13,7 +13,6 @@ import settings
 from top_geometry import TopGeometry
 
 L3_FENCE_WIDTH_UM = 16.2     # 272 scan flops at under 40% of a spine slice
-HOME_RING_WIDTH_UM = 21.6    # the spine's west end
 
 
 def make_fence(block, name, box, members, um, kind="EXCLUSIVE"):
@@ -26,6 +25,37 @@ def make_fence(block, name, box, members, um, kind="EXCLUSIVE"):
     print(f"{kind.lower()} fence {name}: {len(members)} cells in "
           + " ".join(f"{value:.3f}" for value in box))
     return region
+
+
+def enable_cone(net, seen):
+    """Cells that drive a clamp enable net back to its registers, leaving out
+    the shared test_mode port buffer."""
+    source = netlist.driver(net)
+    if source is None or netlist.trace_back(net) is None:
+        return []
+    inst = source.getInst()
+    if inst.getName() in seen:
+        return []
+    seen.add(inst.getName())
+    if netlist.is_flop(inst):
+        return [inst]
+    found = [inst]
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            found.extend(enable_cone(iterm.getNet(), seen))
+    return found
+
+
+def enable_group(block, clamps, prefix):
+    """A clamp group's enable: its registers by name and the cells before the
+    clamps' enable pins."""
+    members = {inst for inst in block.getInsts() if inst.getName().replace("\\", "").startswith(prefix)}
+    seen = set()
+    for clamp in clamps:
+        members.update(enable_cone(clamp.findITerm("B").getNet(), seen))
+    if not any(netlist.is_flop(inst) for inst in members):
+        raise SystemExit(f"no enable registers found under {prefix}")
+    return members
 
 
 def main(input_db, output_db):
@@ -67,6 +97,8 @@ def main(input_db, output_db):
                 members.add(clamp.getInst())
             else:
                 members.update(netlist.repeaters_forward(bterm.getNet()))
+        clamps = [inst for inst in members if inst.getMaster().getName().startswith("AND2")]
+        members.update(enable_group(block, clamps, f"g_enable[{stop}].u_clamp_enable."))
         make_fence(block, f"agent_link_{stop}", (tile.xMin() / um, strip[0], tile.xMax() / um, strip[1]),
                    sorted(members, key=lambda inst: inst.getName()), um)
 
@@ -92,12 +124,38 @@ def main(input_db, output_db):
         box = (centre - L3_FENCE_WIDTH_UM / 2, geometry.spine[0], centre + L3_FENCE_WIDTH_UM / 2, geometry.spine[1])
         make_fence(block, name, box, flops, um, "INCLUSIVE")
 
-    # HOME RING ENDS
-    # The injection register that drives stop 0, the clamps that a tile's
-    # ring output reaches at home (stop 7's return and stop 0's ready) and
-    # the flops behind those clamps, in the spine's west end beside the ring
-    # pins of stops 0 and 7.
-    members = set()
+    # HOME NODE
+    # The home node stands in the home region, west of the gap between tiles
+    # 0 and 7, which the L3 bus alone half fills. Its registers are fenced
+    # there and pull its logic with them. The injection register that drives
+    # stop 0, the clamps that a tile's ring output reaches at home (stop 7's
+    # return and stop 0's ready) and the flops behind those clamps go with
+    # them, so that every hop wire runs straight to its tile.
+    # Every cell of the top is the home node's but the tiles, the fenced L3
+    # stages with the inverters between them, the agent links, the clamps
+    # beside the tiles' control pins, the tie cells, which stay beside the
+    # pins they tie, and the tile clock gate, which drives the eight tile
+    # clock pins and went 150 um from its tree when fenced here. The fence is
+    # exclusive, so that the tree and repair buffers placed inside join it:
+    # the legalizer keeps any other cell out of a fence of either kind. With only its
+    # registers fenced, the global placer packed the home node's logic
+    # against the fence in the spine and diverged (GPL-0305).
+    elsewhere = {inst.getName() for inst in stage1 + stage2}
+    for flop in stage1 + stage2:
+        elsewhere.update(inst.getName() for inst in netlist.repeaters_back(netlist.data_input(flop).getNet()))
+        for iterm in flop.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                elsewhere.update(inst.getName() for inst in netlist.repeaters_forward(iterm.getNet()))
+    for group in block.getGroups():
+        elsewhere.update(inst.getName() for inst in group.getInsts())
+    members = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if (inst.getName() in elsewhere or master.isBlock() or inst.isFixed()
+                or master.getName().startswith(("TIEHI", "TIELO", "TAPCELL", "ICG"))
+                or (master.getName().startswith("AND2") and netlist.plain_inst_name(inst).startswith("g_stop"))):
+            continue
+        members[inst.getName()] = inst
     for inst in block.getInsts():
         if not inst.getMaster().isBlock():
             continue
@@ -109,18 +167,13 @@ def main(input_db, output_db):
                     clamp = load.getInst()
                     if clamp.getMaster().isBlock():
                         continue
-                    members.add(clamp)
-                    output = netlist.signal_output(clamp)
-                    for behind in netlist.trace_forward(output.getNet() if output else None):
-                        if netlist.is_flop(behind.getInst()):
-                            members.add(behind.getInst())
+                    members[clamp.getName()] = clamp
             else:
                 source = netlist.trace_back(iterm.getNet())
                 if source is not None and netlist.is_flop(source.getInst()):
-                    members.add(source.getInst())
-    box = (geometry.west_column[0], geometry.spine[0],
-           geometry.west_column[0] + HOME_RING_WIDTH_UM, geometry.spine[1])
-    make_fence(block, "home_ring", box, sorted(members, key=lambda inst: inst.getName()), um, "INCLUSIVE")
+                    members[source.getInst().getName()] = source.getInst()
+    box = (geometry.west_column[0], geometry.core_ly, geometry.west_column[1], geometry.core_uy)
+    make_fence(block, "home", box, [members[name] for name in sorted(members)], um)
 
     odb.write_db(db, output_db)
 

@@ -96,15 +96,18 @@ class TopGeometry:
 
         Sites stand on a grid of half the pitch, on every other point, so
         that bumps are a pitch apart along each row and each column. One row
-        is centred on the spine. A bump over a tile row carries VDD_RING or
-        VSS, any other VDD or VSS, in turn along its row from the west, so
-        that the home node at the spine's west end has a VDD bump. Rows whose
-        pads would not fit on the die are left out.
+        is centred on the spine and one column on the home region. A bump
+        over a tile row carries VDD_RING or VSS, any other VDD or VSS, in
+        turn along its row from the west, so that the home node at the
+        spine's west end has a VDD bump. The home region's column carries
+        VDD at the spine and VSS in the other rows, so that its cells have
+        both nets within a row pitch. Columns and rows whose pads would not
+        fit on the die are left out.
         """
         half = pitch / 2
         centre_y = (self.spine[0] + self.spine[1]) / 2
-        centre_x = self.die_width / 2
-        columns = int((self.die_width / 2 - footprint / 2) // half)
+        first_x = (self.west_column[0] + self.west_column[1]) / 2
+        columns = int((self.die_width - footprint / 2 - first_x) // half)
         rows = int((min(centre_y, self.die_height - centre_y) - footprint / 2) // half)
         tile_bands = [self.tile_row(orientation)[1::2] for orientation in ("R0", "R180")]
         bumps = []
@@ -112,9 +115,13 @@ class TopGeometry:
             y = centre_y + row * half
             over_tiles = any(low <= y <= high for low, high in tile_bands)
             nets = ("VDD_RING", "VSS") if over_tiles else ("VDD", "VSS")
-            sites = [column for column in range(-columns, columns + 1) if (column + row) % 2 == 0]
+            sites = [column for column in range(columns + 1) if (column + row) % 2 == 0]
             for order, column in enumerate(sites):
-                bumps.append((round(centre_x + column * half, 3), round(y, 3), nets[order % 2]))
+                x = first_x + column * half
+                net = nets[order % 2]
+                if column == 0:
+                    net = "VDD" if row == 0 else "VSS"
+                bumps.append((round(x, 3), round(y, 3), net))
         return bumps
 
     def ring_links(self):
@@ -153,12 +160,17 @@ class TopGeometry:
         centre_y = (self.spine[0] + self.spine[1]) / 2
         blocked = [x for x, y, net in self.bumps(bumps["pitch_um"], bumps["footprint_um"])
                    if y == round(centre_y, 3) and net != "VDD"]
+        # The rows' tiles stand a few nm apart, to land their pins on tracks.
+        # Both rows' feeds in a channel take the north one's centre, since two
+        # overlapping straps a few nm apart leave a notch below the M9 rules.
         feeds = []
-        for xs, (low, high) in ((self.north_tile_x, (self.spine[0], self.north_strip[1])),
-                                (self.south_tile_x, (self.south_strip[0], self.spine[1]))):
-            for left, right in zip(xs, xs[1:]):
-                x = round((left + self.tile_width + right) / 2, 3)
-                if all(abs(x - bump) > reach for bump in blocked):
+        for index in range(len(self.north_tile_x) - 1):
+            x = round((self.north_tile_x[index] + self.tile_width + self.north_tile_x[index + 1]) / 2, 3)
+            if any(abs(x - bump) <= reach for bump in blocked):
+                continue
+            for xs, (low, high) in ((self.north_tile_x, (self.spine[0], self.north_strip[1])),
+                                    (self.south_tile_x, (self.south_strip[0], self.spine[1]))):
+                if xs[index] + self.tile_width < x - 1 and x + 1 < xs[index + 1]:
                     feeds.append((x, low, high))
         return feeds
 
