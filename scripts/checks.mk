@@ -49,7 +49,7 @@ CHECK_NETLISTS := $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 SIM_SCRIPTS := scripts/gate_sim.py scripts/xsim_top.vh
 
 .PHONY: checks check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets checks-bad
-checks: check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-targets check-upf
+checks: check-scan check-xreset check-power-cycle check-flat-timing check-clamps check-tile-outputs check-targets check-upf
 
 check-scan: $(CHECK_NETLISTS) $(CHECK_TILE_CHAINS) $(CHECK_TOP_CHAINS)
 	$(call check_log,$(CHECK_PYTHON) scripts/scan_shift_sim.py --level tile --netlist $(CHECK_TILE_NETLIST) \
@@ -75,6 +75,11 @@ check-clamps: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DB)
 	$(call check_log,$(OPENROAD_PY) scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) \
 	  --tile-netlist $(CHECK_TILE_NETLIST) --database $(CHECK_TOP_DB),clamps)
 
+.PHONY: check-tile-outputs
+check-tile-outputs: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
+	$(call check_log,$(CHECK_PYTHON) scripts/check_tile_outputs.py --netlist $(CHECK_TOP_NETLIST) \
+	  --tile-netlist $(CHECK_TILE_NETLIST),tile_outputs)
+
 check-targets: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	$(call check_log,$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) \
 	  --top-database $(CHECK_TOP_DB),targets)
@@ -89,9 +94,23 @@ checks-bad: check-upf-bad $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES) $(CHECK_TILE
 	  --force tests/cases/reset_xsim_tile_reset_stuck.txt --work $(CHECK_BAD_DIR)/reset_xsim; test $$? -eq 1
 	$(CHECK_PYTHON) scripts/power_cycle_xsim.py --netlist $(CHECK_TOP_NETLIST) \
 	  --tile-netlist $(CHECK_TILE_NETLIST) --x-delay 0 --work $(CHECK_BAD_DIR)/power_cycle_xsim; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/power_cycle_xsim.py --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  --force tests/cases/power_cycle_clamp_enable_high.txt --work $(CHECK_BAD_DIR)/power_cycle_clamp; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/check_tile_outputs.py --netlist tests/cases/tile_outputs_buffered_clamp.v \
+	  --tile-netlist tests/cases/tile_outputs_buffered_clamp.v; test $$? -eq 1
+# The flat timing cases must fail on skew, not on the design's own misses.
+	mkdir -p $(CHECK_BAD_DIR)
 	$(CHECK_PYTHON) scripts/flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
 	  $(filter-out --ideal-clocks,$(FLAT_PARASITICS)) --ideal-clocks --modes func --corners SS \
-	  --extra-sdc tests/cases/flat_timing_tile3_late.sdc --work $(CHECK_BAD_DIR)/flat_timing; test $$? -eq 1
+	  --extra-sdc tests/cases/flat_timing_tile3_late.sdc --work $(CHECK_BAD_DIR)/flat_timing \
+	  > $(CHECK_BAD_DIR)/flat_timing.txt; test $$? -eq 1
+	grep -q "MISS func SS stop2_to_stop3 setup skew 60.0 ps" $(CHECK_BAD_DIR)/flat_timing.txt
+	$(CHECK_PYTHON) scripts/flat_timing.py --top-netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
+	  $(filter-out --ideal-clocks,$(FLAT_PARASITICS)) --modes func --corners SS \
+	  --extra-sdc tests/cases/flat_timing_tile3_clock_late.sdc --work $(CHECK_BAD_DIR)/flat_timing_tree \
+	  > $(CHECK_BAD_DIR)/flat_timing_tree.txt; test $$? -eq 1
+	grep -q "MISS func SS clock skew" $(CHECK_BAD_DIR)/flat_timing_tree.txt
+	grep -q "MISS func SS stop3_to_stop4 setup skew" $(CHECK_BAD_DIR)/flat_timing_tree.txt
 	$(OPENROAD_PY) scripts/check_clamps.py --netlist $(CHECK_TOP_NETLIST) --tile-netlist $(CHECK_TILE_NETLIST) \
 	  --database $(CHECK_TOP_DB) --max-distance-um 0.1; test $$? -eq 1
 	$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) --top-database $(CHECK_TOP_DB) \
@@ -112,9 +131,9 @@ upf_check = set -o pipefail; mkdir -p $(UPF_DIR); env UPF=$(1) DESIGN=$(2) NETLI
 .PHONY: check-upf check-upf-bad
 check-upf: constraints/ivh_tile.upf constraints/ivh_top.upf scripts/check_upf.tcl $(UPF_TOP_NETLISTS)
 	$(call upf_check,constraints/ivh_tile.upf,ivh_tile,$(UPF_TILE_NETLIST),,ivh_tile)
-	$(call upf_check,constraints/ivh_top.upf,ivh_top,$(UPF_TOP_NETLISTS),$(UPF_TOP_MACROS),ivh_top)
+	$(call upf_check,constraints/ivh_top.upf,ivh_top,$(UPF_TOP_NETLISTS),$(UPF_TOP_MACROS) SWITCHED_TOGETHER=PD_RING_*,ivh_top)
 
 # The bad input must fail for its missing tile, not for any other reason.
 check-upf-bad: tests/cases/upf_ring_tile_missing.upf scripts/check_upf.tcl $(UPF_TOP_NETLISTS)
-	$(call upf_check,$<,ivh_top,$(UPF_TOP_NETLISTS),$(UPF_TOP_MACROS),ivh_top_bad); test $$? -eq 1
-	grep -q "PD_RING element u_tile_8 matches no instance" $(UPF_DIR)/ivh_top_bad.txt
+	$(call upf_check,$<,ivh_top,$(UPF_TOP_NETLISTS),$(UPF_TOP_MACROS) SWITCHED_TOGETHER=PD_RING_*,ivh_top_bad); test $$? -eq 1
+	grep -q "PD_RING_7 element u_tile_8 matches no instance" $(UPF_DIR)/ivh_top_bad.txt

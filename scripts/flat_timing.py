@@ -6,9 +6,9 @@ Usage: scripts/flat_timing.py [--top-netlist FILE] [--tile-netlist FILE]
 
 A SPEF path may hold {corner} (ss or ff). --estimated says that the SPEF
 files were estimated from placement, and --ideal-clocks that no clock tree
-is built yet, so hop skew reads 0 and the clock skew is not measured. Exit
-status 0 when every figure is within its target, 1 on a miss, 2 when a
-session cannot run.
+is built yet, so hop skew comes from the clock latencies set in the SDC and
+the clock skew is not measured. Exit status 0 when every figure is within
+its target, 1 on a miss, 2 when a session cannot run.
 """
 
 import argparse
@@ -23,7 +23,21 @@ ROOT = Path(__file__).resolve().parent.parent
 SETUP_CORNERS = {"SS"}
 CLOCK_SKEW_LIMIT_PS = 100.0
 HOP_SKEW_LIMIT_PS = 40.0
-SKEW_TERM = re.compile(r"^\s*(-?\d+(?:\.\d+)?)\s+(source latency|target latency|CRPR|setup skew|hold skew)\b")
+
+# Core register groups by instance name. Synthesis names a register after
+# the top net it drives, so a unit's output registers lose the unit prefix.
+UNITS = [
+    ("home ring", r"u_home_ring\.|ring_payload\[|ring_seq\[|ring_count\[|token_completion\[|local_ack_count\[|token_pending\$"),
+    ("sequencer", r"u_sequencer\.|next_seq\["),
+    ("ingress", r"u_ingress\.|head_payload\[|head_valid\$"),
+    ("completion", r"u_completion\."),
+    ("power controller", r"u_power_ctrl\.|power_state\[|rail_good\$|isolate\$|clamp_open\$|tile_reset\$|tile_clock_enable\$"),
+    ("L3 stage 1", r"u_l3_pipe\.stage1\["),
+    ("L3 stage 2", r"l3_out_data\["),
+    ("register file", r"u_cfg_regs\.|agent_enable\["),
+    ("reset synchronizer", r"u_reset_sync_core\."),
+    ("tile clock gate", r"u_tile_clock_gate\."),
+]
 
 
 def fail(message):
@@ -43,6 +57,7 @@ def session(args, mode, corner, work):
         "TILE_SPEF": args.tile_spef.format(corner=corner.lower()) if args.tile_spef else "",
         "CLOCK_TREE_BUILT": "0" if args.ideal_clocks else "1",
         "EXTRA_SDC": " ".join(args.extra_sdc),
+        "ARRIVALS": str(work / f"{mode}_{corner.lower()}_arrivals.txt"),
     })
     for name in ("TOP_SPEF", "TILE_SPEF"):
         if environment[name] and not Path(environment[name]).is_file():
@@ -59,25 +74,53 @@ def session(args, mode, corner, work):
         error = next((line for line in text.splitlines() if line.startswith("Error")), f"exit {result.returncode}")
         return mode, corner, None, f"{error} (see {log})"
     results = {}
-    clock = None
-    terms = {}
     for line in text.splitlines():
         match = re.match(r"^RESULT (\S+) (.*)$", line)
         if match:
             results[match.group(1)] = match.group(2).split()
-        match = re.match(r"^Clock (\S+)\s*$", line)
-        if match:
-            clock = match.group(1)
-            terms = {}
-        match = SKEW_TERM.match(line)
-        if match and clock == "clk":
-            terms[match.group(2)] = float(match.group(1))
-            # The skew between the two registers, without the uncertainty
-            # that report_clock_skew adds in.
-            if match.group(2).endswith("skew"):
-                skew = terms.get("source latency", 0.0) + terms.get("target latency", 0.0) + terms.get("CRPR", 0.0)
-                results[f"skew_{match.group(2).split()[0]}_ps"] = [f"{skew:.1f}"]
     return mode, corner, results, None
+
+
+def unit(name):
+    match = re.match(r"(u_tile_\d)/", name)
+    if match:
+        return match.group(1)
+    for label, pattern in UNITS:
+        if re.match(pattern, name):
+            return label
+    return "top, other"
+
+
+def arrivals(path):
+    """Clock arrival of every core register and clock gate, by group."""
+    if not Path(path).is_file():
+        fail(f"{path} is missing")
+    registers, gates, stopped, lost = {}, {}, {}, []
+    for line in Path(path).read_text().splitlines():
+        kind, name, *value = line.split()
+        if kind == "register" and value[0] == "lost":
+            lost.append(name)
+        elif kind == "register" and value[0] == "stopped":
+            stopped[value[1]] = stopped.get(value[1], 0) + 1
+        elif kind == "register":
+            registers.setdefault(unit(name), []).append(float(value[0]))
+        elif kind == "gate" and value[0] != "none":
+            gates.setdefault(unit(name), []).append(float(value[0]))
+        elif kind != "gate":
+            fail(f"unparsed line in {path}: {line}")
+    return registers, gates, stopped, lost
+
+
+def group_table(title, groups):
+    print(f"  {title:<22} {'count':>6} {'min_ps':>8} {'max_ps':>8} {'mean_ps':>8} {'spread_ps':>9}")
+    for label, values in groups.items():
+        print(f"  {label:<22} {len(values):>6} {min(values):>8.1f} {max(values):>8.1f} "
+              f"{sum(values) / len(values):>8.1f} {max(values) - min(values):>9.1f}")
+    means = [sum(values) / len(values) for values in groups.values()]
+    every = [value for values in groups.values() for value in values]
+    print(f"  {'all':<22} {len(every):>6} {min(every):>8.1f} {max(every):>8.1f} "
+          f"{sum(every) / len(every):>8.1f} {max(every) - min(every):>9.1f}")
+    print(f"  {'group means':<22} {'':>6} {min(means):>8.1f} {max(means):>8.1f} {'':>8} {max(means) - min(means):>9.1f}")
 
 
 def main():
@@ -112,7 +155,8 @@ def main():
     if args.estimated:
         print("note: parasitics estimated from placement, not extracted")
     if args.ideal_clocks:
-        print("note: no clock tree is built, so clocks are ideal, hop skew reads 0 and the clock skew is not measured")
+        print("note: no clock tree is built, so clocks are ideal, hop skew comes from the SDC's clock latencies "
+              "and the clock skew is not measured")
     for path in args.extra_sdc:
         print(f"note: {path} read after the mode's SDC")
 
@@ -120,16 +164,34 @@ def main():
     summary = {"setup": [], "hold": [], "skew": [], "hop_setup": [], "hop_hold": [], "hop_skew": []}
     for mode, corner, results, _ in outcomes:
         key = f"flat_{mode}_{corner.lower()}"
-        wanted = ("setup_ps", "hold_ps") + (() if args.ideal_clocks else ("skew_setup_ps", "skew_hold_ps"))
-        for name in wanted:
+        for name in ("setup_ps", "hold_ps", "held_open_pins"):
             if name not in results:
                 fail(f"{mode} {corner}: no {name} in {work / (mode + '_' + corner.lower() + '.log')}")
         setup = float(results["setup_ps"][0])
         hold = float(results["hold_ps"][0])
         print(f"FIGURE {key}_setup_ps {setup:.1f}")
         print(f"FIGURE {key}_hold_ps {hold:.1f}")
+        if not args.ideal_clocks and "budget_mean_ps" in results:
+            print(f"  port budgets count from a mean clock arrival of {results['budget_mean_ps'][0]} ps, over every "
+                  "register the clock reached as the SDC was read (the top's sign-off takes the top's registers alone)")
+        if results["held_open_pins"][0] != "0":
+            print(f"  {results['held_open_pins'][0]} clock gate enables held at 1 are timed as unknown, so the clock passes")
+
+        # Clock arrival at the core registers
+        registers, gates, stopped, lost = arrivals(work / f"{mode}_{corner.lower()}_arrivals.txt")
+        for gate, count in stopped.items():
+            print(f"  {count} core registers have no clock edge behind {gate}, whose enables are held at 0")
+        if lost:
+            misses.append(f"{mode} {corner} {len(lost)} core registers without a clock, first {lost[0]}")
+        if not registers:
+            fail(f"{mode} {corner}: no core register has a clock arrival")
         if not args.ideal_clocks:
-            skew = max(abs(float(results["skew_setup_ps"][0])), abs(float(results["skew_hold_ps"][0])))
+            order = [f"u_tile_{stop}" for stop in range(8)] + [label for label, _ in UNITS] + ["top, other"]
+            group_table("registers", {label: registers[label] for label in order if label in registers})
+            if gates:
+                group_table("clock gates", {label: gates[label] for label in order if label in gates})
+            every = [value for values in registers.values() for value in values]
+            skew = max(every) - min(every)
             print(f"FIGURE {key}_clock_skew_ps {skew:.1f}")
             summary["skew"].append(skew)
             if skew > CLOCK_SKEW_LIMIT_PS:
@@ -142,7 +204,8 @@ def main():
         if hold < 0:
             misses.append(f"{mode} {corner} hold {hold:.1f} ps")
 
-        print(f"  {'hop':<22} {'setup_ps':>9} {'skew_ps':>8} {'paths':>6} {'hold_ps':>9} {'skew_ps':>8} {'paths':>6}")
+        print(f"  {'hop':<22} {'setup_ps':>9} {'skew_ps':>8} {'paths':>6} {'hold_ps':>9} {'skew_ps':>8} {'paths':>6} "
+              f"{'pairs':>7}")
         hops = sorted({name[4:-6] for name in results if name.startswith("hop_") and name.endswith("_setup")})
         if len(hops) != 17:
             fail(f"{mode} {corner}: {len(hops)} ring hops reported, not 17")
@@ -163,6 +226,9 @@ def main():
                         misses.append(f"{mode} {corner} {hop} {check} {slack:.1f} ps")
                 if hop_skew > HOP_SKEW_LIMIT_PS:
                     misses.append(f"{mode} {corner} {hop} {check} skew {hop_skew:.1f} ps")
+                if not args.ideal_clocks and results[f"hop_{hop}_pairs"] == ["0"]:
+                    misses.append(f"{mode} {corner} {hop} {check} skew not measured, no register pair")
+            row.append(f"{results[f'hop_{hop}_pairs'][0]:>7}")
             print(" ".join(row))
         for check, values in hop_figures.items():
             if values:
@@ -174,7 +240,7 @@ def main():
         if values:
             worst = max(values) if "skew" in name else min(values)
             print(f"FIGURE flat_{name}_{'max' if 'skew' in name else 'worst'}_ps {worst:.1f}")
-    for miss in misses[:40]:
+    for miss in misses:
         print(f"MISS {miss}")
     print(f"FAILED: {len(misses)} misses" if misses else "PASSED: every mode and corner within its targets")
     sys.exit(1 if misses else 0)
