@@ -18,6 +18,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 -include flow/synth.mk
 -include flow/pnr.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 .PHONY: all
 all: place
