@@ -215,12 +215,16 @@ of the core, with its own rows, straps and bumps:
   ring pins (37.3 um to 51.3 um for stop 7, 72.9 um to 86.9 um for stop 0), so
   each hop wire runs straight on M4 to its tile pin.
 * The ingress pins start 2.16 um above the ring pins of stop 0 (from 89.1 um
-  up, 130 pins two M4 tracks apart, to 101.5 um). The completion, register,
-  scan, reset and supply status pins start 2.16 um below those of stop 7
-  (from 35.1 um down, 153 pins, to 20.5 um). Their port buffers and
-  registers are placed beside them in the home region. The clock pin alone
-  stays at the spine's south edge (52.9 um), nearest to the spine and both
-  tile rows, so that the tree's trunk stays short.
+  up, 130 pins two M4 tracks apart, to 101.5 um). The hop from stop 7 has
+  only four wires, so the other ports stand against the spine's south edge,
+  from the clock pin (52.9 um) down: the scan ports first, whose wires run
+  east along the spine to every tile, then the test, reset, supply status,
+  completion and register ports (154 pins in all, to 38.2 um). Their port
+  buffers and registers are placed beside them in the home region. In an
+  earlier layout with these pins 20 to 35 um from the spine, the wires from
+  ``scan_in[6]`` to ``scan_in[9]`` ran diagonally over the south tile row to
+  tiles 3 and 4, their buffers were legalized back into the home region, and
+  setup in func missed by 65 ps on 300 um of bare wire.
 * The tile rows' M8 bands carry VDD as well as VDD_RING and VSS. The bump
   column over the home region (x = 14.04 um) carries VDD at the spine (y =
   62.1 um) and VSS in the rows over the tiles (y = 14.1 and 110.1 um), so
@@ -248,8 +252,9 @@ top):
    * - spine's south edge, across the home region (27.0 um)
      - M3, M5, M7
      - 1,401
-     - 153 ports, 4 of the hop from stop 7 and its ready
-     - 11%
+     - about 115 of the 154 ports (the scan wires stay at the spine), 4 of
+       the hop from stop 7 and its ready
+     - 9%
    * - gap between tiles 0 and 7, east of the home region (18.36 um)
      - M4, M6
      - 344 + 225 = 569
@@ -439,9 +444,9 @@ every strap. ``build/ivh_top/reports/bumps.txt`` lists every feed point.
      - 590 mA
      - 42 mA
    * - VSS
-     - 16
+     - 17
      - 617 mA
-     - 39 mA
+     - 36 mA
    * - VDD
      - 4
      - 27 mA

@@ -1,6 +1,9 @@
 # Global-route congestion of a routed database, from its route guides: for
-# each bin, the guides of each layer against the layer's tracks there, in
-# percent. OpenROAD's own heat map needs the GUI, so the map is counted here.
+# each bin, the wires that cross its east or north edge on each layer
+# against the layer's tracks across that edge, in percent. A guide that
+# spans several bins along its layer's direction crosses the edges between
+# them, as global routing counts its edge usage. OpenROAD's own heat map
+# needs the GUI, so the map is counted here.
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -12,11 +15,11 @@ set columns [expr {($core_ux - $core_lx + $bin - 1) / $bin}]
 set rows [expr {($core_uy - $core_ly + $bin - 1) / $bin}]
 
 # TRACKS
-# A guide on a horizontal layer crossing a bin takes one of its tracks, as
-# does one on a vertical layer. The layers' adjustments are those of the
-# route step, given as LAYER=VALUE pairs.
+# The layers' adjustments are those of the route step, given as LAYER=VALUE
+# pairs.
 set adjustments [dict create {*}[string map {= " "} $::env(ADJUSTMENTS)]]
 set tracks [dict create]
+set horizontal [dict create]
 foreach layer [$tech getLayers] {
   set name [$layer getName]
   if {![dict exists $adjustments $name]} {
@@ -24,6 +27,7 @@ foreach layer [$tech getLayers] {
   }
   set pitch [$layer getPitch]
   dict set tracks $name [expr {$bin / double($pitch) * (1.0 - [dict get $adjustments $name])}]
+  dict set horizontal $name [expr {[$layer getDirection] eq "HORIZONTAL"}]
 }
 
 # DEMAND
@@ -43,6 +47,11 @@ foreach net [$block getNets] {
     set x1 [expr {min($columns - 1, ([$box xMax] - 1 - $core_lx) / $bin)}]
     set y0 [expr {max(0, ([$box yMin] - $core_ly) / $bin)}]
     set y1 [expr {min($rows - 1, ([$box yMax] - 1 - $core_ly) / $bin)}]
+    if {[dict get $horizontal $layer]} {
+      set x1 [expr {$x1 - 1}]
+    } else {
+      set y1 [expr {$y1 - 1}]
+    }
     for {set column $x0} {$column <= $x1} {incr column} {
       for {set row $y0} {$row <= $y1} {incr row} {
         dict incr demand "$column,$row,$layer"

@@ -15,8 +15,8 @@ from top_geometry import TopGeometry
 
 L3_EDGE_CLEARANCE_UM = 0.3
 WEST_NORTH = ["ingress_*"]
-WEST_SOUTH = ["rst_n", "ring_power_good", "completion_*", "cfg_*", "test_mode",
-              "scan_enable", "scan_in*", "scan_out*"]
+WEST_SOUTH = ["scan_in*", "scan_out*", "scan_enable", "test_mode", "rst_n", "ring_power_good",
+              "completion_*", "cfg_*"]
 AGENT_PORT = re.compile(r"^agent(\d+)_(inv|ack)_(.*)$")
 
 
@@ -79,23 +79,23 @@ def main(input_db, output_db):
         pins.place(block, bus_out[plain_name(bterm).replace("l3_in_data", "")], layer, "east", y)
 
     # OTHER WEST PORTS
-    # The band beside the spine is left to the home ring's hops, which run
-    # straight across the home region to the ring pins of stops 0 and 7. The
-    # other west ports are packed outwards from a clearance beyond those
-    # pins: ingress above and the rest below. The clock alone stays at the
-    # spine's edge, the nearest point to both tile rows and the spine.
+    # The band beside the spine above it is left to the hop into stop 0, 98
+    # wires that run straight across the home region to the tile's ring pins,
+    # so the ingress pins start a clearance beyond those pins. The hop from
+    # stop 7 has four wires, so the ports below the spine are packed against
+    # it from the clock outwards: the scan ports first, whose wires run east
+    # along the spine to every tile, then the home node's.
     west_layer = tech.findLayer(top["west_pin_layer"])
     step = round(top["west_pin_pitch_um"] * um)
     clearance = round(top["west_pin_clearance_um"] * um)
     north_ring, south_ring = ring_bands(block, geometry)
     north_start = north_ring[1] + clearance
-    south_start = south_ring[0] - clearance
-    count = place_west_group(block, west_layer, ["clk"], round((geometry.spine[0] - geometry.halo) * um), step)
+    south_start = round((geometry.spine[0] - geometry.halo) * um)
+    count = place_west_group(block, west_layer, ["clk"], south_start, step)
     count += place_west_group(block, west_layer, WEST_NORTH, north_start, step)
-    count += place_west_group(block, west_layer, WEST_SOUTH, south_start, -step)
+    count += place_west_group(block, west_layer, WEST_SOUTH, south_start - step, -step)
     print(f"{len(bus_in)} L3 bits on each side, {count} other ports on the west edge, "
-          f"ring pins of stops 0 and 7 between {north_ring[0] / um:.3f}-{north_ring[1] / um:.3f} "
-          f"and {south_ring[0] / um:.3f}-{south_ring[1] / um:.3f} um")
+          f"ingress from {north_start / um:.3f} um, ring pins of stop 0 up to {north_ring[1] / um:.3f} um")
 
     # AGENT LINKS
     # Straight above (stops 0 to 3) or below (stops 4 to 7) the tile's pin.

@@ -124,8 +124,9 @@ $(TOP_DIR)/reports/%.png: $(TOP_DIR)/%.odb $(TILE_VIEWS)/ivh_tile.lef flow/write
 	$(call draw,$(TILE_VIEWS)/ivh_tile.lef)
 
 # The global-route congestion map of the top, after repair, with the top's
-# layer adjustments of flow/route.tcl.
-TOP_ADJUSTMENTS := M2=0.6 M3=0.2 M4=0.1 M5=0.1 M6=0.1 M7=0.1
+# layer adjustments of flow/route.tcl. M2 is left out: its guides are mostly
+# pin access, padded over several bins.
+TOP_ADJUSTMENTS := M3=0.2 M4=0.1 M5=0.1 M6=0.1 M7=0.1
 $(TOP_DIR)/reports/5_congestion.png: $(TOP_DIR)/5_1_reroute.odb $(TILE_VIEWS)/ivh_tile.lef flow/write_def.tcl \
     flow/congestion_map.tcl flow/congestion_image.py
 	INPUT_DB=$< BIN_UM=2.7 ADJUSTMENTS="$(TOP_ADJUSTMENTS)" OUTPUT_CSV=$(@:.png=.csv) \
