@@ -90,7 +90,7 @@ $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final_ss.spef $(TOP_DIR
     $(TOP_DIR)/6_final.odb
 
 # ECO
-# Run by hand on a final level, only for the last violations.
+# Run on a final level for the last violations; make signoff runs both.
 .PHONY: eco-tile eco-top $(TILE_DIR)/6_0_eco.odb $(TOP_DIR)/6_0_eco.odb
 eco-tile: $(TILE_DIR)/6_0_eco.odb
 eco-top: $(TOP_DIR)/6_0_eco.odb
@@ -100,15 +100,16 @@ $(TOP_DIR)/6_0_eco.odb:
 	$(call eco_stage,$(TOP_SDC),M7,$(TOP_MACROS),--lef $(TILE_VIEWS)/ivh_tile.lef --gds $(TILE_DIR)/6_final.gds)
 
 # SIGN-OFF
-# Both levels from their sources to GDS, the tile first with its ECO stage
-# and the top on the routed tile's views, then both sign-off runs and the
-# project checks. Every
-# step runs even when an earlier judgement fails, and the target fails then.
+# Both levels from their sources to GDS, each with its ECO stage, the top on
+# the routed tile's views, then both sign-off runs, the project checks and
+# the hand-off views. Every step runs even when an earlier judgement fails,
+# and the target fails then.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-tile
 	$(MAKE) eco-tile
 	$(MAKE) TILE_ABSTRACT_SOURCE=$(TILE_DIR)/6_final.odb final-top
+	$(MAKE) TILE_ABSTRACT_SOURCE=$(TILE_DIR)/6_final.odb eco-top
 	status=0; \
 	$(MAKE) check-bump-sources || status=1; \
 	signoff run signoff/ivh_tile.toml || status=1; \

@@ -18,10 +18,12 @@ set block [ord::get_db_block]
 # A level with tiles repairs without pin swaps and gate clones, which would
 # reconnect a clamp's input on its dont_touch net (ODB-0373).
 set repair_moves {}
+set design_margins {}
 set legalize_options {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set repair_moves {-skip_pin_swap -skip_gate_cloning}
+    set design_margins {-slew_margin 25 -cap_margin 20 -max_wire_length 120}
     set legalize_options {-max_displacement {80 40}}
     break
   }
@@ -49,6 +51,11 @@ foreach inst [$block getInsts] {
 set incremental [expr {$repair_moves eq {}}]
 if {$incremental} {
   global_route -start_incremental
+}
+# The top also repairs slew on the extracted parasitics, with the margins of
+# its routing stage.
+if {$design_margins ne {}} {
+  repair_design {*}$design_margins
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 {*}$repair_moves
