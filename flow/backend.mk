@@ -53,11 +53,13 @@ endef
 # parasitics in ECO_SPEF ({corner} for ss or ff) and writes the final files
 # again from the result.
 ECO_SPEF ?= $(@D)/6_final_{corner}.spef
+ECO_SETUP_MARGIN ?= 20
 define eco_stage
 	cp $(@D)/6_final.odb $(@D)/6_0_before_eco.odb
 	$(call session,6_0_eco,$(3) CORNERS="SS FF" INPUT_DB=$(@D)/6_0_before_eco.odb OUTPUT_DB=$(@D)/6_0_eco.odb \
 	  SDC=$(1) SPEF_SS=$(subst {corner},ss,$(ECO_SPEF)) SPEF_FF=$(subst {corner},ff,$(ECO_SPEF)) \
-	  TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD_TCL) flow/eco.tcl)
+	  TOP_ROUTING_LAYER=$(2) REPORT_DIR=$(@D)/reports SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  $(OPENROAD_TCL) flow/eco.tcl)
 	$(call final_stage,$(1),$(3),$(4),$(@D)/6_0_eco.odb)
 endef
 

@@ -52,12 +52,18 @@ set incremental [expr {$repair_moves eq {}}]
 if {$incremental} {
   global_route -start_incremental
 }
+if {$design_margins ne {}} {
+  source $::env(FLOW_DIR)/clock_eco.tcl
+}
+
 # The top also repairs slew on the extracted parasitics, with the margins of
-# its routing stage.
+# its routing stage. Setup is repaired with a margin, because sign-off read
+# the top's ECO result 10.4 ps worse than this session (scan_in[7] into
+# tile 3: +6.5 ps here, -3.9 ps in run top3).
 if {$design_margins ne {}} {
   repair_design {*}$design_margins
 }
-repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$repair_moves
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$repair_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 {*}$repair_moves
 
 # A resized cell stays LOCKED and keeps its corner, so it is freed before
