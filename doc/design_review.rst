@@ -226,7 +226,7 @@ the fix and the run that covers it.
      - serious
      - The gap is in the cut table. The home node is fenced in the home
        region, so only the L3 bus and control cross the gap.
-     - Global route of run top2 (congestion map in runs/)
+     - Global route of route-3: no overflow, congestion map in runs/
    * - W2
      - The ring band beside tile 0 was counted at 22% over M4 and M6, but
        the hop wires reach their pins on M4 only.
@@ -240,14 +240,15 @@ the fix and the run that covers it.
      - serious
      - The home region's bumps carry VSS in the rows over the tiles and VDD
        at the spine.
-     - Static IR of run top2 (sign-off ir)
+     - Sign-off ir of run top4: VSS 1.70%, VDD 1.24%
    * - W4
      - Hold of the hops to stop 0 and from stop 7 at FF: the tiles' hold
        delay sits on one side of each tile, so one home hop may lack it.
      - medium
      - Hold repair at the top covers the home registers' side, and flat
        timing reports every hop at FF.
-     - Sign-off slack and flat timing of run top2
+     - Sign-off slack of run top4, flat timing on its netlists (worst hop
+       hold +31.3 ps at FF)
    * - W5
      - No tree target was set for the home registers against the tiles'
        insertion, so a home hop could exceed the 40 ps skew.
@@ -255,19 +256,20 @@ the fix and the run that covers it.
      - The balance step after the tree (Bombarral-IVH floorplan, Clock
        tree) brings the home ring registers to the tiles' flip-flops, and
        stops the run if the gap is beyond a few stages.
-     - Flat timing hop skew of run top2
+     - Flat timing on top4's netlists: 36.9 ps at SS, 31.8 ps at FF, after
+       the ECO's clock rebalance (flow/clock_eco.tcl)
    * - W6
      - Port registers beside the clock pin arrive early against the mean
        arrival, which endangers output hold.
      - medium
      - Hold is repaired against the port budgets at SS and FF in the flow.
-     - Sign-off slack of run top2
+     - Sign-off slack of run top4
    * - W7
      - ``scan_out[9]`` missed its 100 ps budget by 5.2 ps through the
        reset term, and the new pins add wire.
      - medium
      - The reset term no longer reaches the clamps in the same cycle.
-     - Sign-off slack of run top2
+     - Sign-off slack of run top4
    * - W8
      - With a synchronizer of ``rst_n`` beside each group of clamps, up to
        385 um of wire apart, a group closed a cycle after the core in 9 to
@@ -277,17 +279,17 @@ the fix and the run that covers it.
      - One synchronizer, with the core reset registered once after it. The
        enables load the synchronizer's output, a cycle ahead, so every
        clamp closes in the first cycle of reset with the core.
-     - ``test=resets``, sign-off crossings of run top2
+     - ``test=resets``, sign-off crossings of run top4
    * - W9
      - A one-cycle path still runs from the core's reset into the enables
        through ``clamp_open_next``.
      - minor
      - It ends at one register beside each tile and is timed as usual.
-     - Sign-off slack of run top2
+     - Sign-off slack of run top4
    * - W10
      - The enable registers looked unscanned, and the synchronizers were
        written inline instead of through the wrapper.
      - medium
      - The enables are ordinary scan flip-flops in the top's chains, and
        the one synchronizer is ``ivh_reset_sync``.
-     - Scan shift check of run top2
+     - Scan shift check on top4's netlists (19 top chains, none failing)

@@ -496,8 +496,8 @@ global placer puts in the columns beside the tile rows are the worst fed.
 Measured figures
 ----------------
 
-From the placed designs of the current build (func constraints, ideal
-clocks, setup at SS, hold at FF, placement parasitics):
+From the placed designs (func constraints, ideal clocks, setup at SS, hold
+at FF, placement parasitics), the tile of route-2 and the top of route-3:
 
 .. list-table::
    :header-rows: 1
@@ -506,20 +506,20 @@ clocks, setup at SS, hold at FF, placement parasitics):
      - Tile
      - Top
    * - Die
-     - 69.768 x 46.980 um
-     - 320.166 x 124.200 um
+     - 69.822 x 46.980 um
+     - 336.582 x 124.200 um
    * - Instances (taps included)
-     - 9,669
-     - 10,405
+     - 10,102
+     - 11,117
    * - Utilization of the rows
-     - 59.5%
-     - 13.4%
+     - 59.5% (place-2)
+     - 11.6%
    * - Setup WNS / TNS at SS
-     - -44.1 / -44.1 ps
-     - +11.8 / 0 ps
-   * - Hold WNS at FF
-     - -36.2 ps
-     - +4.1 ps
+     - +26.3 / 0 ps
+     - +12.7 / 0 ps
+   * - Hold WNS at FF (before hold repair)
+     - -36.0 ps
+     - +4.6 ps
    * - Channels
      -
-     - 5.400 um (six)
+     - 5.394 um (six)

@@ -240,3 +240,69 @@ for information only. Area is the standard-cell area without taps or fill.
      - 1625
      - 1314.2
      - route_2
+   * - route-3
+     - 3bd457b
+     - top
+     - placed
+     - +12.7
+     - 0
+     - +4.6
+     - n/a
+     - n/a
+     - 1230.0
+     - route_3
+   * - route-3
+     - 3bd457b
+     - top
+     - clock tree, balanced
+     - +3.3
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - 1423.2
+     - route_3
+   * - route-3
+     - 3bd457b
+     - top
+     - global route again after repair
+     - -2.2
+     - -3.5
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - route_3
+   * - route-3
+     - 3bd457b
+     - top
+     - final, extracted
+     - -7.0
+     - -7.0
+     - +5.8
+     - 0
+     - 0
+     - 1443.7
+     - route_3
+   * - route-3
+     - 0404acf
+     - top
+     - after ECO 1, extracted
+     - +6.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 1455.7
+     - route_3
+   * - route-3
+     - c67da5e
+     - top
+     - after ECO 3 (clock stages), extracted
+     - +23.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1458.2
+     - route_3

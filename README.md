@@ -12,96 +12,102 @@ tiles sit on VDD_RING, which the package switches off when all agents are down;
 the home node, the register port and the 272-bit L3 crossing bus stay on VDD.
 The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 
-![Top level after routing](runs/img/ivh_top_final.png)
+<img src="runs/img/ivh_top_final.png" alt="Top level after routing, fill included" width="560">
+
+## Targets and results
+
+Figures of the top are from run top4 (commit c67da5e, the top after its
+third ECO round) and of the tile from run tile6 (commit 0404acf, the routed
+tile of route-2), unless the row names another run. The run table in
+runs/index.rst gives every run's commit.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.125 GHz (888.8 ps) at SS | tile: setup +1.2 ps; top: setup +12.7 ps in every mode | tile6, top4 |
+| Register clock | 200 MHz, asynchronous | constrained, crossings pass at both levels | tile6, top4 |
+| Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm`, top4 |
+| Return latency | at most 11 cycles | 11 | bench `test=latency`, top4 |
+| Crossing bus | exactly 2 cycles | 2, checked every cycle in every run | bench |
+| Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; sign-off sdc check passes | tile6, top4 |
+| Hold | not negative at SS and FF | tile +10.0 ps; top +10.0 ps; flat timing +10.0 ps at FF | tile6, top4, checks |
+| Skew | 100 ps across the hierarchy, 40 ps at ring hops | flat timing: 60.6 ps over all core registers, 36.9 ps at the worst hop (SS; 31.8 ps at FF) | checks on top4's netlists |
+| Slew | 320 ps | tile: pass; top: 14 scan-enable pins at up to 328.0 ps at FF (open) | tile6, top4 |
+| Tile utilization | 58% | 57.98% | check_targets |
+| Tile aspect | 3:2, long side on the agent edge | 1.498 (69.822 x 46.980 um die, 3,280.2 um2 against 3,281) | tile6 |
+| Top outline | at most 43,000 um2 | 336.582 x 124.200 um, 41,803 um2 | top4 |
+| Channels | at most 12 um | 5.4 um | check_targets |
+| SLVT share | at most 32% a level | 0.9% (tile), 0.7% (top) | check_targets |
+| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.18% VDD, 0.20% VSS; top 1.24% VDD, 1.15% VDD_RING, 1.70% VSS | tile6, top4 |
+| IR at 1.25 x storm | 3% for both levels added | added at 1.25 x storm: 1.55% VDD, 1.67% VDD_RING, 2.13% VSS | ir_storm_scaled on tile6, top4 |
+| DRC | no class of error beyond a stock block's | tile and top: none beyond the stock-block rules | tile6, top4 |
+| LVS | clean | tile and top pass (metal traced to cell pins) | tile6, top4 |
+| Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,911 invalidations lost, 0 early completions | power_cycle_xsim on top4's netlists |
+| Scan | every chain shifts | 2 tile chains of 1606, 19 top chains, none failing | scan_shift_sim on top4's netlists |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 29 of 30 (the survivor is equivalent at the ports), 20 of 20 | top4 |
+| Size | about 21,000 a tile, 14,000 top | 12,832 placed cells a tile, 10,876 in the top (sign-off count) | tile6, top4 |
+| Sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL on slew alone, listed (28 checks pass) | tile6, top4 |
 
 ## Status
 
 Bombarral-IVH is **not signed off**. The tile is: its last whole `signoff`
-run gave SIGNOFF PASS (run tile4, commit 3dedc5a). The top is routed with
-1,625 router violations left, and its whole run gave SIGNOFF FAIL (run top1,
-commit 3c9ccdc, see Open). Each figure names the run in runs/ that gave it,
-and the run table gives its commit.
+run gave SIGNOFF PASS (run tile6). The top's last whole run (top4) passed
+every check but one: slew at FF on 14 scan-enable pins, listed in
+signoff/pending. Flat timing (`make checks`) misses setup by 2.5 ps on one
+scan input path that the top's sign-off times with positive slack, also
+listed. The figures above are from the build of commit c67da5e; the tile's
+stages ran before later edits that leave the tile unchanged, and no single
+`make signoff` from an empty build folder has been run at one commit yet.
 
-RTL freeze is declared at commit c49d1ae. A later change to rtl/ names in
-its commit message the report, review or failing test that calls for it.
+RTL freeze was declared at commit c49d1ae. Later changes to rtl/ name in
+their commit message the report, review or failing test that calls for them
+(the registered clamp enables, commit 02d7c8f).
 
 Closed:
-- interface, plan and review table; both Murphi models pass (`make model`);
-- full RTL of the tile and the top, `AGENT_QUEUE_DEPTH` = 24;
+- interface, plan and review tables (the plan's review R1 to R15 and C1 to
+  C5, the west end's W1 to W10); both Murphi models pass (`make model`);
+- full RTL of the tile and the top, `AGENT_QUEUE_DEPTH` = 24, with one
+  registered clamp enable for each tile, loaded a cycle ahead from the core
+  reset, which is registered once after its two-stage synchronizer;
 - the self-checking testbench: all eleven runs pass on the RTL, with 1000
-  invalidations a kilocycle and an 11-cycle return; it covers 335 of 335
-  lines and 166 of 166 branches and catches 28 of 30 drawn mutants and 20 of
-  20 in control logic (coverage and mutants run in CI);
-- constraints for every mode, synthesis, scan, floorplans, power grids,
-  placement, clock trees, routing, fill, GDS, SPEF and ECO of the tile;
-- the tile's whole sign-off run: SIGNOFF PASS, setup +1.2 ps at SS, hold
-  +10.0 ps, IR drop 0.17% (VDD) and 0.20% (VSS) against 0.6%, 0 DRC markers
-  outside the rules that stock blocks also break (runs/route_2.rst);
-- power intent for both levels (constraints/*.upf), read into OpenROAD by
-  `make check-upf` in CI: 811 of 811 RTL clamps covered by the isolation
-  strategy.
+  invalidations a kilocycle and an 11-cycle return; it covers 337 of 337
+  lines and 166 of 166 branches and catches 29 of 30 drawn mutants and 20 of
+  20 in control logic. The survivor (bit 1 of tile 4's window counter
+  inverted) is equivalent at the ports, since only bits 6 to 4 of the count
+  are read and groups of four cycles keep their window number;
+- the register access latency and the window phase after reset are
+  specified in the interface and checked at the ports (`test=regs`);
+- the top's west end: a 27 um home region with its own rows, bumps and
+  fence. The top routes with no overflow and 0 router violations, and passes
+  DRC, LVS and static IR (VDD 1.24%, VDD_RING 1.15%, VSS 1.70% against 1.8%,
+  run top4);
+- top setup and hold in every mode at SS and FF after the top's ECO stage,
+  which rebalances the tile clock stages on the extracted parasitics (run
+  top4); flat timing reads 60.6 ps of skew over all core registers and 36.9
+  ps at the worst ring hop at SS (31.8 ps at FF), and +10.0 ps hold at FF;
+- project checks on the final netlists: scan shift, four-state reset, power
+  cycle (1,911 invalidations, 0 lost, 0 unknown samples), clamps, tile
+  outputs, targets and UPF (811 of 811 clamps) pass;
+- hand-off: `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlist,
+  SPEF, SDC of every mode and the checked UPF of both levels with a
+  manifest; doc/l3_pin_order.rst is generated from the final top DEF, and
+  doc/integration.rst holds the integration notes.
 
 Open:
-- the top's detailed routing was stopped after four iterations
-  (`DRT_END_ITER=3`) with 1,625 violations, most of them in the west column
-  beside tile 0 just above the spine, where the ingress ports and their
-  buffers stand; the LVS trace found 51 shorts among them, one of them VDD to
-  VSS. The column needs more room or fewer wires before the top can route
-  clean (runs/route_2.rst);
-- top setup misses by 35.9 ps at SS (63 endpoints, -599.6 ps in all), by 5.2 ps
-  at `scan_out[9]` and by 9.7 ps in `ring_off`. The worst paths all run from
-  the core reset synchronizer through the reset term of the clamp enable and
-  the clamp of stop 0's ready into the home node. They may be false (the
-  clamps are still closed when reset releases), but no exception is set
-  without a proof or a bench assertion, and the top's ECO stage was not run;
-- top slew: 49 pins over 320 ps at SS, worst 428 ps;
-- top static IR drop: 2.31% on VDD and 1.88% on VSS against 1.8%, worst in
-  the west column beside tile 0;
-- flat timing (`make checks`): hold -3.4 ps at FF from `l3_in_data[153]`
-  into the L3 pipe, which the top's own sign-off times at +10.2 ps; the ring
-  hops hold with at least +49.0 ps at FF and +80.1 ps of setup at SS. The
-  script's skew figures (362 ps over the whole design, 417 to 522 ps at the
-  hops) disagree with the tree's own arrivals (tile flip-flops 489 to 506 ps
-  at SS against 498 ps at the home ring registers), so the way the script
-  takes a path's skew is in doubt and the figures are listed as misses;
-- the top's whole sign-off run (top1, commit 3c9ccdc) ended SIGNOFF FAIL:
-  21 checks passed, and slack, electrical, routing, DRC, LVS, IR and record
-  failed as above (DRC: 14 rules, all in the west column but one M9 feature
-  in the top grid). Structure and crossings failed on configuration, which is
-  now listed and passes on its own (`--only structure,crossings`). The top's
-  ECO stage was not run;
-- two drawn mutants survive, and the bench cannot catch either: bit 1 of a
-  stop's window counter inverted, which changes no output since only bits 6
-  to 4 are read, and bit 0 of the register port's quiet count stuck at 1,
-  which only shortens the access latency, for which the interface sets no
-  figure;
-- the planned size: the tile is about 9,800 placed instances at the largest
-  accepted queue depth, against 21,000 planned, and the hub about 90,000
-  against 182,000. The function was left as it is.
+- slew at FF on 14 scan-enable pins of the completion queue (328.0 ps
+  against 320 ps; 317.3 ps at SS), one branch that a BUFx16f repair buffer
+  drives to 62 pins, which the ECO's repair did not take (signoff/pending);
+- flat timing setup -2.5 ps at SS in func from `scan_in[7]` into tile 3,
+  from the flat run's port-budget reference (signoff/pending);
+- the top of this build went through three ECO rounds (the third with the
+  clock rebalance); `make signoff` runs one round with both, which has not
+  been run from an empty build folder;
+- the top's insertion delay is still about 500 ps at SS, set by the tiles'
+  own insertion (189 ps) and the trunk to the eight tile pins;
+- static IR at 1.25 times storm power per level and added is given in
+  doc/integration.rst from runs tile6 and top4, scaled by 1.25;
+- the planned size: about 12,800 placed cells a tile and 13,400 in the top,
+  against 21,000 and 14,000; the function was left as it is.
 
-## Targets and results
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | tile: setup +1.2 ps at SS, signed off; top: setup -35.9 ps at SS (reset term of the clamp enable), routed with 1,625 violations left | tile4, top1 (runs/) |
-| Register clock | 200 MHz, asynchronous | constrained, crossings bounded; early sign-off passes | CI early sign-off |
-| Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm` |
-| Return latency | at most 11 cycles | 11 | bench `test=latency` |
-| Crossing bus | exactly 2 cycles | 2, checked every cycle in every run | bench |
-| Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; sign-off sdc check passes | tile4, top1 |
-| Hold | not negative at SS and FF | tile +10.0 ps; top +10.2 ps at FF (sign-off), -3.4 ps in flat timing | tile4, top1 |
-| Skew | 100 ps, 40 ps at ring hops | tile 9.8 ps at its port registers; top tree: tile flip-flops 489 to 506 ps against 498 ps at the home ring registers (SS, balance step); flat script: in doubt, see Open | tile4, route-2 |
-| Tile utilization | 58% | 57.98% | check_targets, route-2 |
-| Tile aspect | 3:2, long side on the agent edge | 1.498 (69.8 x 47.0 um die) | check_targets, route-2 |
-| Channels | at most 12 um | 5.4 um | check_targets, route-2 |
-| SLVT share | at most 32% a level | 0.9% (tile), 2.1% (top) | check_targets, route-2 |
-| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.17% VDD, 0.20% VSS; top top 2.31% VDD, 1.88% VSS (over) | tile4, top1 |
-| DRC | no class of error beyond a stock block's | tile 0 outside the stock-block rules; top 14 rules broken (west column, one M9 feature) | tile4, top1 |
-| Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,195 invalidations lost (final netlists) | power_cycle_xsim, route-2 |
-| Scan | every chain shifts | 2 tile chains of 1606, 19 top chains, none failing (final netlists) | scan_shift_sim, route-2 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 28 of 30, 20 of 20 | CI |
-| Size | about 21,000 a tile, 14,000 top | 13,344 a tile, 11,936 top (routed, with taps) | route-2 |
-| Sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL | tile4, top1 |
 
 ## Using the repository
 
@@ -118,8 +124,9 @@ the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make synth-tile synth-top` | synthesis of both levels |
 | `make place` | both levels floorplanned and placed, with the tile's abstract views for the top |
 | `make final-tile final-top` | each level through its clock tree, routing, fill, GDS and SPEF (`DRT_END_ITER=N` caps detailed routing) |
-| `make eco-tile eco-top` | the ECO stage on a level's final database: repair on its extracted parasitics, routing of the changed nets, final files again |
-| `make signoff` | every level to GDS (tile with its ECO stage, its routed views, then the top), both `signoff` runs and the project checks; hours |
+| `make eco-tile eco-top` | the ECO stage on a level's final database: repair on its extracted parasitics (at the top also the tile clock stages), routing of the changed nets, final files again |
+| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the project checks and the hand-off views; hours |
+| `make views` | the hand-off views of both levels under build/views with a manifest, and the L3 pin order compared with doc/l3_pin_order.rst |
 | `make checks` | the project's own checks (doc/checks.rst) on the final stage, or an earlier one with `CHECK_STAGE=3_place` |
 | `make check-upf` | the power intent of both levels read into OpenROAD and matched to the netlists |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
