@@ -509,7 +509,7 @@ at FF, placement parasitics), the tile of route-2 and the top of route-3:
      - 69.822 x 46.980 um
      - 336.582 x 124.200 um
    * - Instances (taps included)
-     - 10,102
+     - 9,831
      - 11,117
    * - Utilization of the rows
      - 59.5% (place-2)
