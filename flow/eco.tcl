@@ -60,7 +60,12 @@ if {$design_margins ne {}} {
 # its routing stage. Setup is repaired with a margin, because sign-off read
 # the top's ECO result 10.4 ps worse than this session (scan_in[7] into
 # tile 3: +6.5 ps here, -3.9 ps in run top3).
+# The repair estimates its own wires, and left a BUFx16f driving 62
+# scan-enable pins at 317 ps of slew at SS and 328 ps at FF on the
+# extracted parasitics (run top4), so the top's nets are also held to a
+# fanout of 32.
 if {$design_margins ne {}} {
+  set_max_fanout 32 [current_design]
   repair_design {*}$design_margins
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$repair_moves
