@@ -306,3 +306,14 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - 1458.2
      - route_3
+   * - route-3
+     - 9e75288
+     - top
+     - after ECO 4 (fanout 32), extracted
+     - +23.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1460.9
+     - route_3
