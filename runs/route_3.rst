@@ -152,7 +152,7 @@ VDD, and two of its bumps moved over the home region.
 ECO rounds and sign-off
 -----------------------
 
-The ECO stage ran three times on this build, each on the previous round's
+The ECO stage ran four times on this build, each on the previous round's
 final files. ``make signoff`` now runs one round that does all of it.
 
 #. Slew with the routing stage's margins, then setup and hold (commit
@@ -191,7 +191,14 @@ on slew at FF::
 The 14 pins sit on one scan-enable branch that a BUFx16f repair buffer
 drives to 62 flip-flops; at SS the same pins read 317.3 ps. The ECO's
 repair_design reported one slew violation at its 25% margin and did not
-take this net, which is still to be understood.
+take this net: it judges slew on its own wire estimates, not on the
+extracted parasitics. A fourth round (commit 9e75288) held the top's nets
+to a fanout of 32, which split 18 nets with 38 buffers, and routed with 0
+violations after four iterations (713, 16, 16, 0); the clock step took one
+stage back from tile 4. Run top5 of that database passed electrical and
+slack and was stopped after that, since a pending row that nothing failed
+under any more would have failed it; run top6 (commit adc5909) is the whole
+run of the same database.
 
 Flat timing on top4's netlists (``make checks``):
 
@@ -222,3 +229,14 @@ Flat timing on top4's netlists (``make checks``):
 The setup miss is ``scan_in[7]`` into tile 3's scan input in func, where
 flat timing counts the port budget from a mean arrival that includes the
 tile flip-flops; the top's sign-off passes the same path.
+
+Run top6 and flat timing of the final build
+-------------------------------------------
+
+Flat timing on the netlists of the fourth round (the database of runs top5
+and top6) read 51.6 ps of skew over all core registers at SS (44.9 ps at FF),
+25.6 ps at the worst hop at SS and 24.0 ps at FF, +10.0 ps hold at FF, and
+-0.4 ps setup on ``scan_in[7]`` into tile 3 in func, the flat port-budget
+reference again. Scan shift, four-state reset, power cycle, clamps, tile
+outputs, targets and UPF passed on the same netlists, and ``make views``
+built every hand-off file with its manifest (commit adc5909).

@@ -16,47 +16,49 @@ The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 
 ## Targets and results
 
-Figures of the top are from run top4 (commit c67da5e, the top after its
-third ECO round) and of the tile from run tile6 (commit 0404acf, the routed
-tile of route-2), unless the row names another run. The run table in
+Figures of the top are from run top6 (commit adc5909, the top of route-3
+after its fourth ECO round) and of the tile from run tile6 (commit 0404acf,
+the routed tile of route-2), unless the row names another run. The project
+checks ran on the netlists of the same build. The run table in
 runs/index.rst gives every run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | tile: setup +1.2 ps; top: setup +12.7 ps in every mode | tile6, top4 |
-| Register clock | 200 MHz, asynchronous | constrained, crossings pass at both levels | tile6, top4 |
-| Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm`, top4 |
-| Return latency | at most 11 cycles | 11 | bench `test=latency`, top4 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | tile: setup +1.2 ps; top: setup +12.7 ps in every mode | tile6, top6 |
+| Register clock | 200 MHz, asynchronous | constrained, crossings pass at both levels | tile6, top6 |
+| Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm`, top6 |
+| Return latency | at most 11 cycles | 11 | bench `test=latency`, top6 |
 | Crossing bus | exactly 2 cycles | 2, checked every cycle in every run | bench |
-| Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; sign-off sdc check passes | tile6, top4 |
-| Hold | not negative at SS and FF | tile +10.0 ps; top +10.0 ps; flat timing +10.0 ps at FF | tile6, top4, checks |
-| Skew | 100 ps across the hierarchy, 40 ps at ring hops | flat timing: 60.6 ps over all core registers, 36.9 ps at the worst hop (SS; 31.8 ps at FF) | checks on top4's netlists |
-| Slew | 320 ps | tile: pass; top: 14 scan-enable pins at up to 328.0 ps at FF (open) | tile6, top4 |
+| Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; sign-off sdc check passes | tile6, top6 |
+| Hold | not negative at SS and FF | tile +10.0 ps; top +10.0 ps; flat timing +10.0 ps at FF | tile6, top6, checks |
+| Skew | 100 ps across the hierarchy, 40 ps at ring hops | flat timing: 51.6 ps over all core registers, 25.6 ps at the worst hop (SS; 24.0 ps at FF) | checks on top6's netlists |
+| Slew | 320 ps | tile: pass; top: pass | tile6, top6 |
 | Tile utilization | 58% | 57.98% | check_targets |
 | Tile aspect | 3:2, long side on the agent edge | 1.498 (69.822 x 46.980 um die, 3,280.2 um2 against 3,281) | tile6 |
-| Top outline | at most 43,000 um2 | 336.582 x 124.200 um, 41,803 um2 | top4 |
+| Top outline | at most 43,000 um2 | 336.582 x 124.200 um, 41,803 um2 | top6 |
 | Channels | at most 12 um | 5.4 um | check_targets |
 | SLVT share | at most 32% a level | 0.9% (tile), 0.7% (top) | check_targets |
-| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.18% VDD, 0.20% VSS; top 1.24% VDD, 1.15% VDD_RING, 1.70% VSS | tile6, top4 |
-| IR at 1.25 x storm | 3% for both levels added | added at 1.25 x storm: 1.55% VDD, 1.67% VDD_RING, 2.13% VSS | ir_storm_scaled on tile6, top4 |
-| DRC | no class of error beyond a stock block's | tile and top: none beyond the stock-block rules | tile6, top4 |
-| LVS | clean | tile and top pass (metal traced to cell pins) | tile6, top4 |
-| Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,911 invalidations lost, 0 early completions | power_cycle_xsim on top4's netlists |
-| Scan | every chain shifts | 2 tile chains of 1606, 19 top chains, none failing | scan_shift_sim on top4's netlists |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 29 of 30 (the survivor is equivalent at the ports), 20 of 20 | top4 |
-| Size | about 21,000 a tile, 14,000 top | 12,832 placed cells a tile, 10,876 in the top (sign-off count) | tile6, top4 |
-| Sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL on slew alone, listed (28 checks pass) | tile6, top4 |
+| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.18% VDD, 0.20% VSS; top 1.24% VDD, 1.15% VDD_RING, 1.70% VSS | tile6, top6 |
+| IR at 1.25 x storm | 3% for both levels added | added at 1.25 x storm: 1.55% VDD, 1.67% VDD_RING, 2.13% VSS | ir_storm_scaled on tile6, top6 |
+| DRC | no class of error beyond a stock block's | tile and top: none beyond the stock-block rules | tile6, top6 |
+| LVS | clean | tile and top pass (metal traced to cell pins) | tile6, top6 |
+| Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,911 invalidations lost, 0 early completions | power_cycle_xsim on top6's netlists |
+| Scan | every chain shifts | 2 tile chains of 1606, 19 top chains, none failing | scan_shift_sim on top6's netlists |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 29 of 30 (the survivor is equivalent at the ports), 20 of 20 | top6 |
+| Size | about 21,000 a tile, 14,000 top | 12,832 placed cells a tile, 10,876 in the top (sign-off count) | tile6, top6 |
+| Sign-off | SIGNOFF PASS at both levels | tile: PASS; top: FAIL on slew alone, listed (28 checks pass) | tile6, top6 |
 
 ## Status
 
-Bombarral-IVH is **not signed off**. The tile is: its last whole `signoff`
-run gave SIGNOFF PASS (run tile6). The top's last whole run (top4) passed
-every check but one: slew at FF on 14 scan-enable pins, listed in
-signoff/pending. Flat timing (`make checks`) misses setup by 2.5 ps on one
-scan input path that the top's sign-off times with positive slack, also
-listed. The figures above are from the build of commit c67da5e; the tile's
-stages ran before later edits that leave the tile unchanged, and no single
-`make signoff` from an empty build folder has been run at one commit yet.
+Bombarral-IVH is **not signed off**. The last whole `signoff` run of each
+level gave SIGNOFF PASS: the tile in run tile6 and the top in run top6
+(commit adc5909). Flat timing (`make checks`) still misses setup by 0.4 ps
+on one scan input path in func that the top's sign-off times with positive
+slack (signoff/pending), and no single `make signoff` from an empty build
+folder has been run at one commit: the tile's stages ran at route-2 before
+later edits that leave the tile unchanged, and the top of this build went
+through four ECO rounds where `make signoff` runs one. The figures above
+are from the build of commit adc5909.
 
 RTL freeze was declared at commit c49d1ae. Later changes to rtl/ name in
 their commit message the report, review or failing test that calls for them
@@ -78,36 +80,33 @@ Closed:
   specified in the interface and checked at the ports (`test=regs`);
 - the top's west end: a 27 um home region with its own rows, bumps and
   fence. The top routes with no overflow and 0 router violations, and passes
-  DRC, LVS and static IR (VDD 1.24%, VDD_RING 1.15%, VSS 1.70% against 1.8%,
-  run top4);
-- top setup and hold in every mode at SS and FF after the top's ECO stage,
-  which rebalances the tile clock stages on the extracted parasitics (run
-  top4); flat timing reads 60.6 ps of skew over all core registers and 36.9
-  ps at the worst ring hop at SS (31.8 ps at FF), and +10.0 ps hold at FF;
+  DRC, LVS and static IR (VDD 1.24%, VDD_RING 1.15%, VSS 1.70% against
+  1.8%);
+- top setup, hold and slew in every mode at SS and FF after the top's ECO
+  stage, which rebalances the tile clock stages on the extracted parasitics
+  and holds nets to a fanout of 32; flat timing reads 51.6 ps of skew over
+  all core registers, 25.6 ps at the worst ring hop at SS (24.0 ps at FF)
+  and +10.0 ps hold at FF;
 - project checks on the final netlists: scan shift, four-state reset, power
   cycle (1,911 invalidations, 0 lost, 0 unknown samples), clamps, tile
   outputs, targets and UPF (811 of 811 clamps) pass;
 - hand-off: `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlist,
-  SPEF, SDC of every mode and the checked UPF of both levels with a
-  manifest; doc/l3_pin_order.rst is generated from the final top DEF, and
-  doc/integration.rst holds the integration notes.
+  SPEF, SDC of every mode and the UPF of both levels, checked against the
+  final netlists, with a manifest; doc/l3_pin_order.rst is generated from
+  the final top DEF and matches it, and doc/integration.rst holds the
+  integration notes; static IR at 1.25 times storm power, both levels added,
+  is at most 2.13% (VSS) against 3%.
 
 Open:
-- slew at FF on 14 scan-enable pins of the completion queue (328.0 ps
-  against 320 ps; 317.3 ps at SS), one branch that a BUFx16f repair buffer
-  drives to 62 pins, which the ECO's repair did not take (signoff/pending);
-- flat timing setup -2.5 ps at SS in func from `scan_in[7]` into tile 3,
-  from the flat run's port-budget reference (signoff/pending);
-- the top of this build went through three ECO rounds (the third with the
-  clock rebalance); `make signoff` runs one round with both, which has not
-  been run from an empty build folder;
-- the top's insertion delay is still about 500 ps at SS, set by the tiles'
-  own insertion (189 ps) and the trunk to the eight tile pins;
-- static IR at 1.25 times storm power per level and added is given in
-  doc/integration.rst from runs tile6 and top4, scaled by 1.25;
-- the planned size: about 12,800 placed cells a tile and 13,400 in the top,
+- flat timing setup -0.4 ps at SS in func from `scan_in[7]` into tile 3's
+  scan input, from the flat run's port-budget reference (signoff/pending);
+- one `make signoff` from an empty build folder at one commit, and release
+  1.0 (`signoff run --release`);
+- the top's insertion delay is still about 478 ps at SS at its registers,
+  set by the tiles' own insertion (189 ps) and the trunk to the eight tile
+  pins;
+- the planned size: about 12,800 placed cells a tile and 10,900 in the top,
   against 21,000 and 14,000; the function was left as it is.
-
 
 ## Using the repository
 
