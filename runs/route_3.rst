@@ -240,3 +240,11 @@ and top6) read 51.6 ps of skew over all core registers at SS (44.9 ps at FF),
 reference again. Scan shift, four-state reset, power cycle, clamps, tile
 outputs, targets and UPF passed on the same netlists, and ``make views``
 built every hand-off file with its manifest (commit adc5909).
+
+Run top6 (commit adc5909) gave SIGNOFF PASS: 29 checks passed, setup
++12.7 ps at SS, hold +10.0 ps at FF, slew within 320 ps at every corner,
+routing, DRC (no rule beyond the stock-block set, on 89 of the die's 442
+windows as the deck samples them), LVS, IR (VDD 1.24%, VDD_RING 1.15%, VSS
+1.70%), crossings, equivalence, bench, gate-level simulation, coverage and
+mutants, with the tile's run tile6 current (levels). Its figures are the
+top's row in runs/signoff.csv.

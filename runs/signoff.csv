@@ -15,16 +15,16 @@ ivh_tile,timed_endpoints,13310
 ivh_tile,wire_length_um,105325
 ivh_top,bench_invalidations_per_kcycle,1000
 ivh_top,bench_return_cycles,11
-ivh_top,cell_area_um2,1385.52
+ivh_top,cell_area_um2,1388.22
 ivh_top,core_area_um2,41307
 ivh_top,die_area_um2,41803.5
 ivh_top,excepted_endpoints,390
 ivh_top,exceptions,15
-ivh_top,hold_slack_ns,0.010009
+ivh_top,hold_slack_ns,0.010045
 ivh_top,max_delays_ns,5.8888
 ivh_top,period_ns,0.8888
-ivh_top,power_mw,43.8069
-ivh_top,setup_slack_ns,0.012679
+ivh_top,power_mw,43.8076
+ivh_top,setup_slack_ns,0.012707
 ivh_top,synth_cells,6362
 ivh_top,timed_endpoints,12065
-ivh_top,wire_length_um,164657
+ivh_top,wire_length_um,165078
