@@ -14,7 +14,7 @@ TILE_DIR := $(BUILD)/ivh_tile
 TOP_DIR := $(BUILD)/ivh_top
 TILE_VIEWS := $(TILE_DIR)/views
 
-PLATFORM_SCRIPTS := flow/pnr.mk flow/platform.tcl flow/platform_rc.tcl flow/test_free.tcl
+PLATFORM_SCRIPTS := flow/pnr.mk flow/platform.tcl flow/platform_rc.tcl flow/test_free.tcl flow/tile_margin.tcl
 FLOORPLAN_SCRIPTS := $(PLATFORM_SCRIPTS) flow/link.tcl flow/settings.py flow/floorplan.toml \
   flow/pins.py flow/netlist.py flow/scan_swap.py
 PLACE_SCRIPTS := $(PLATFORM_SCRIPTS) flow/place.tcl flow/fences.tcl flow/report_place.tcl flow/scan_stitch.py

@@ -16,3 +16,6 @@ unset_case_analysis [get_ports {test_mode scan_enable}]
 # effort on paths that no mode has. These false paths live in the flow's
 # sessions only; sign-off reads each mode's own SDC.
 set_false_path -from [get_ports {test_mode scan_enable}]
+
+# Setup margin at the tiles' inputs, in the same sessions.
+source $::env(FLOW_DIR)/tile_margin.tcl
