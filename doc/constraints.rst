@@ -282,6 +282,30 @@ bound. There is no clock group, no full false path and no multicycle path.
 In ``ring_off`` the paths between tiles have no clock at either end and are
 timed in ``func`` instead.
 
+Flow sessions
+-------------
+
+The placement, tree, routing and ECO sessions read the functional SDC and
+then change two things that no sign-off mode reads (flow/test_free.tcl and
+flow/tile_margin.tcl). Reports and sign-off read each mode's own SDC.
+
+- ``test_mode`` and ``scan_enable`` are released from case analysis and
+  paths from them are false. Their nets then get buffer trees, and the shift
+  paths get hold repair. Both ports are quasi-static in every sign-off mode.
+- At the top, paths into a tile are repaired against 45 ps more setup
+  uncertainty (72 ps in all) at the tile's clock pin. The tile's timing view,
+  written by ``write_timing_model``, gives each input one setup arc without
+  the on-chip variation between the tile's internal data path and its
+  internal clock tree. On the build of commit adc5909, flat timing read the
+  path from ``scan_in[7]`` into tile 3 26.8 ps worse than the top's sign-off
+  (run top6), and the path from the ``tile_reset`` register into tile 2
+  46.6 ps worse. The gap grows with the internal path, which on these
+  inputs carries hold buffers for the 40 ps of skew that their budget
+  allows.
+
+The setup margins of repair are 10 ps in placement and after the tree, and
+20 ps in the ECO, which repairs on the level's own extracted parasitics.
+
 Synthesis
 ---------
 
