@@ -67,17 +67,17 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_floorplan.odb $(call stamp,place_tile,$(P
 # Views come from the placed tile until the tile is routed, and then from
 # the routed tile with its extracted parasitics.
 TILE_ABSTRACT_SOURCE ?= $(if $(wildcard $(TILE_DIR)/6_final.odb),$(TILE_DIR)/6_final.odb,$(TILE_DIR)/3_place.odb)
-view_spef = $(if $(findstring 6_final,$(TILE_ABSTRACT_SOURCE)),SPEF=$(TILE_DIR)/6_final_$(1).spef)
+abstract_spef = $(if $(findstring 6_final,$(TILE_ABSTRACT_SOURCE)),SPEF=$(TILE_DIR)/6_final_$(1).spef)
 
 $(TILE_VIEWS)/ivh_tile.lef: $(TILE_ABSTRACT_SOURCE) $(call stamp,abstract_tile,$(PLATFORM_SCRIPTS) \
     flow/abstract_tile.tcl $(TILE_SDC_FILES))
 	mkdir -p $(@D)
 	$(call session,abstract_ss,CORNER=SS INPUT_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(@D) \
-	  $(call view_spef,ss) $(OPENROAD_TCL) flow/abstract_tile.tcl)
+	  $(call abstract_spef,ss) $(OPENROAD_TCL) flow/abstract_tile.tcl)
 	$(call session,abstract_ff,CORNER=FF INPUT_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(@D) \
-	  $(call view_spef,ff) $(OPENROAD_TCL) flow/abstract_tile.tcl)
+	  $(call abstract_spef,ff) $(OPENROAD_TCL) flow/abstract_tile.tcl)
 	$(call session,abstract_tt,CORNER=TT INPUT_DB=$< VIEW_SDC=$(TILE_VIEW_SDC) VIEW_DIR=$(@D) \
-	  $(call view_spef,ss) $(OPENROAD_TCL) flow/abstract_tile.tcl)
+	  $(call abstract_spef,ss) $(OPENROAD_TCL) flow/abstract_tile.tcl)
 
 # TOP
 TOP_SDC := constraints/ivh_top_func.sdc
