@@ -86,7 +86,7 @@ insertion. The hand-off Liberty models are written with the clock tree
 propagated and a source latency of 0, so their arcs from ``clk`` and
 ``cfg_clk`` already carry the insertion.
 
-.. list-table:: Mean clock arrival at the top's registers (run top4, all modes)
+.. list-table:: Mean clock arrival at the top's registers (run rel2, commit e8055bc, all modes)
    :header-rows: 1
 
    * - Clock
@@ -94,15 +94,15 @@ propagated and a source latency of 0, so their arcs from ``clk`` and
      - TT
      - FF
    * - ``clk``
-     - 478.1 ps
-     - 356.6 ps
-     - 289.1 ps
+     - 479.0 ps
+     - 356.4 ps
+     - 288.4 ps
    * - ``cfg_clk``
-     - 61.4 ps
-     - 44.9 ps
-     - 35.6 ps
+     - 61.6 ps
+     - 45.1 ps
+     - 35.7 ps
 
-The port registers of run top4 stand within 26.6 ps of that mean at SS.
+The port registers of run rel2 stand within 32.4 ps of that mean at SS.
 
 Port budgets
 ------------
@@ -672,7 +672,7 @@ worst drop, and the VSS row takes the larger of that sum and the top's own
 worst VSS drop. The script exits with 1 when a figure is over 3% and with 2
 when a run or one of its files cannot be read.
 
-.. list-table:: Static IR drop, worst, as a share of the supply (runs tile6 and top4)
+.. list-table:: Static IR drop, worst, as a share of the supply (run rel2, commit e8055bc)
    :header-rows: 1
 
    * - Level
@@ -689,34 +689,34 @@ when a run or one of its files cannot be read.
      - a stop clock buffer
    * - Tile
      - VSS
-     - 0.203%
+     - 0.204%
      - 0.254%
      - 0.6% at storm
      - a skid clock buffer
    * - Top
      - VDD
-     - 1.243%
-     - 1.553%
+     - 1.246%
+     - 1.557%
      - 1.8% at storm
      - ``output942``, the port buffer of ``agent3_inv_data[50]`` in the north
-       strip (284.2, 123.4 um)
+       strip (284.3, 123.4 um)
    * - Top
      - VDD_RING
      - 1.152%
-     - 1.440%
+     - 1.441%
      - 1.8% at storm
      - the pins of ``u_tile_4``
    * - Top
      - VSS
-     - 1.702%
-     - 2.127%
+     - 1.706%
+     - 2.133%
      - 1.8% at storm
-     - ``output854``, the port buffer of ``agent2_inv_data[59]`` in the north
-       strip (214.0, 123.4 um)
+     - ``output845``, the port buffer of ``agent2_inv_data[50]`` in the north
+       strip (209.2, 123.7 um)
    * - Added
      - VDD
-     - 1.243%
-     - 1.553%
+     - 1.246%
+     - 1.557%
      - 3% at 1.25 x storm
      - always-on cells only
    * - Added
@@ -727,17 +727,18 @@ when a run or one of its files cannot be read.
      - tile 4's pins plus the tile's own worst
    * - Added
      - VSS
-     - 1.702%
-     - 2.127%
+     - 1.706%
+     - 2.133%
      - 3% at 1.25 x storm
      - always-on; the top's and the tile's worst VSS added wherever they are
-       give 2.381%
+       give 2.387%
 
 The figures at 1.25 times storm power are the sign-off runs' storm figures
-multiplied by 1.25, with the supply at 0.7 V. In run top4 the storm run
-matched at 98.0 to 98.7% of the link-valid time at every stop, every hop
+multiplied by 1.25, with the supply at 0.7 V. In run rel2 the storm run
+had the match flag up on 98.5% to 98.7% of cycles at each stop and on at
+least 98.0% of each stop's link-valid time, every hop
 carried a flit in 2,063 cycles for 2,062 invalidations, ``l3_in_data``
-toggled 0.499 times a bit a cycle, and 100% of the 33,043 pins were
+toggled 0.499 times a bit a cycle, and 100% of the 33,041 pins were
 annotated (scripts/storm_activity.py).
 
 Scan

@@ -317,3 +317,47 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - 1460.9
      - route_3
+   * - route-3
+     - fc0fa49
+     - top
+     - after ECO 5 (tile-input margin), extracted; run top7 (timing only): +25.4 ps setup, +10.1 ps hold
+     - +28.6
+     - 0
+     - +10.1
+     - 0
+     - n/a
+     - 1471.0
+     - release_1_0
+   * - rel1
+     - fc0fa49
+     - tile
+     - make signoff from an empty build folder; stopped at the tile's views
+     - +20.0
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 2253.9
+     - release_1_0
+   * - rel2
+     - e8055bc
+     - tile
+     - make signoff from an empty build folder, after ECO, extracted
+     - +20.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2253.9
+     - release_1_0
+   * - rel2
+     - e8055bc
+     - top
+     - make signoff from an empty build folder, after ECO, extracted
+     - +27.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 1455.0
+     - release_1_0

@@ -16,49 +16,48 @@ The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 
 ## Targets and results
 
-Figures of the top are from run top6 (commit adc5909, the top of route-3
-after its fourth ECO round) and of the tile from run tile6 (commit 0404acf,
-the routed tile of route-2), unless the row names another run. The project
-checks ran on the netlists of the same build. The run table in
-runs/index.rst gives every run's commit.
+Release 1.0 is commit e8055bc. Every figure below is from run rel2: `make
+signoff` on a clean checkout of that commit, from an empty build folder
+(165 minutes on 8 threads), which ran both levels from synthesis to GDS,
+both `signoff` runs, the project checks and the hand-off views (record:
+runs/release_1_0.rst). The run table in runs/index.rst gives every run's
+commit.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (run rel2, commit e8055bc) | Source |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | tile: setup +1.2 ps; top: setup +12.7 ps, in every mode | tile6, top6 |
-| Register clock | 200 MHz, asynchronous | constrained, crossings pass at both levels | tile6, top6 |
-| Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm`, top6 |
-| Return latency | at most 11 cycles | 11 | bench `test=latency`, top6 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | tile: setup +16.0 ps; top: setup +27.9 ps in func, +41.9 ps in ring_off, +461.6 ps in shift | sign-off, both levels |
+| Register clock | 200 MHz, asynchronous | constrained, crossings pass at both levels | sign-off, both levels |
+| Throughput | 1000 invalidations a kilocycle | 1000 | bench `test=storm` (top sign-off) |
+| Return latency | at most 11 cycles | 11 | bench `test=latency` (top sign-off) |
 | Crossing bus | exactly 2 cycles | 2, checked every cycle in every run | bench |
-| Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; sign-off sdc check passes | tile6, top6 |
-| Hold | not negative at SS and FF | tile +10.0 ps; top +10.0 ps; flat timing +10.0 ps at FF | tile6, top6, checks |
-| Skew | 100 ps across the hierarchy, 40 ps at ring hops | flat timing: 51.6 ps over all core registers, 25.6 ps at the worst hop (SS; 24.0 ps at FF) | checks on top6's netlists |
-| Slew | 320 ps | tile: pass; top: pass | tile6, top6 |
+| Uncertainty, derates | 27 / 8 ps, 5% | in every SDC; sign-off sdc check passes | sign-off, both levels |
+| Hold | not negative at SS and FF | tile +10.0 ps; top +1.6 ps; flat timing +1.6 ps (FF) | sign-off, flat timing |
+| Skew | 100 ps across the hierarchy, 40 ps at ring hops | flat timing: 66.0 ps over all 26,916 core registers at SS (48.3 ps at FF), 31.0 ps at the worst hop at SS (28.0 ps at FF) | flat timing |
+| Slew | 320 ps | tile 292.5 ps, top 289.0 ps, worst pins | sign-off, both levels |
 | Tile utilization | 58% | 57.98% | check_targets |
-| Tile aspect | 3:2, long side on the agent edge | 1.498 (69.822 x 46.980 um die, 3,280.2 um2 against 3,281) | tile6 |
-| Top outline | at most 43,000 um2 | 336.582 x 124.200 um, 41,803 um2 | top6 |
+| Tile aspect | 3:2, long side on the agent edge | 1.498 (69.822 x 46.980 um die, 3,280.2 um2 against 3,281) | check_targets, sign-off goals |
+| Top outline | at most 43,000 um2 | 336.582 x 124.200 um, 41,803 um2 | sign-off goals |
 | Channels | at most 12 um | 5.4 um | check_targets |
-| SLVT share | at most 32% a level | 0.9% (tile), 0.7% (top) | check_targets |
-| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.18% VDD, 0.20% VSS; top 1.24% VDD, 1.15% VDD_RING, 1.70% VSS | tile6, top6 |
-| IR at 1.25 x storm | 3% for both levels added | added at 1.25 x storm: 1.55% VDD, 1.67% VDD_RING, 2.13% VSS | ir_storm_scaled on tile6, top6 |
-| DRC | no class of error beyond a stock block's | tile and top: none beyond the stock-block rules | tile6, top6 |
-| LVS | clean | tile and top pass (metal traced to cell pins) | tile6, top6 |
-| Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,911 invalidations lost, 0 early completions | power_cycle_xsim on top6's netlists |
-| Scan | every chain shifts | 2 tile chains of 1606, 19 top chains, none failing | scan_shift_sim on top6's netlists |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 100% and 100%; 29 of 30 (the survivor is equivalent at the ports), 20 of 20 | top6 |
-| Size | about 21,000 a tile, 14,000 top | 12,832 placed cells a tile, 10,876 in the top (sign-off count) | tile6, top6 |
-| Sign-off | SIGNOFF PASS at both levels | tile: PASS (27 checks); top: PASS (29 checks) | tile6, top6 |
+| SLVT share | at most 32% a level | 1.1% (tile), 0.8% (top) | check_targets |
+| Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.18% VDD, 0.20% VSS; top 1.25% VDD, 1.15% VDD_RING, 1.71% VSS | sign-off, both levels |
+| IR at 1.25 x storm | 3% for both levels added | added: 1.56% VDD, 1.67% VDD_RING, 2.13% VSS | ir_storm_scaled on both sign-off runs |
+| DRC | no class of error beyond a stock block's | none beyond the stock-block rules at either level (the top's deck ran on the 89 of 442 windows that the tool draws) | sign-off, both levels |
+| LVS | clean | pass at both levels (metal traced to cell pins) | sign-off, both levels |
+| Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,911 invalidations lost, 0 early completions | power_cycle_xsim |
+| Scan | every chain shifts | 2 tile chains of 1,606, 19 top chains, none failing | scan_shift_sim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | top 100% and 100%, 29 of 30 (the survivor is equivalent at the ports), 20 of 20; tile 100% and 100%, 30 of 30, 20 of 20 | sign-off, both levels |
+| Power | (recorded) | tile 4.242 mW, top 43.83 mW with eight tiles, storm at TT | sign-off, both levels |
+| Size | about 21,000 a tile, 14,000 top | 12,834 placed cells a tile, 10,875 in the top (sign-off count) | sign-off, both levels |
+| Sign-off | SIGNOFF PASS at both levels | tile: PASS (28 checks); top: PASS (30 checks); `signoff run --release`: PASS at both levels (runs rel2-tile-release, rel2-top-release) | sign-off, both levels |
 
 ## Status
 
-Bombarral-IVH is **not signed off**. The last whole `signoff` run of each
-level gave SIGNOFF PASS: the tile in run tile6 and the top in run top6
-(commit adc5909). Flat timing (`make checks`) still misses setup by 0.4 ps
-on one scan input path in func that the top's sign-off times with positive
-slack (signoff/pending), and no single `make signoff` from an empty build
-folder has been run at one commit: the tile's stages ran at route-2 before
-later edits that leave the tile unchanged, and the top of this build went
-through four ECO rounds where `make signoff` runs one. The figures above
-are from the build of commit adc5909.
+Bombarral-IVH is **signed off** at release 1.0, commit e8055bc: one `make
+signoff` from an empty build folder, on a clean checkout of that commit,
+gave SIGNOFF PASS for the tile and the top, the project checks (`make
+checks`) all passed, and `make views` built every hand-off view with its
+manifest. `signoff run --release` on the same build gave SIGNOFF PASS at
+both levels, with nothing open in signoff/pending.
 
 RTL freeze was declared at commit c49d1ae. Later changes to rtl/ name in
 their commit message the report, review or failing test that calls for them
@@ -71,25 +70,24 @@ Closed:
   registered clamp enable for each tile, loaded a cycle ahead from the core
   reset, which is registered once after its two-stage synchronizer;
 - the self-checking testbench: all eleven runs pass on the RTL, with 1000
-  invalidations a kilocycle and an 11-cycle return; it covers 337 of 337
-  lines and 166 of 166 branches and catches 29 of 30 drawn mutants and 20 of
-  20 in control logic. The survivor (bit 1 of tile 4's window counter
+  invalidations a kilocycle and an 11-cycle return; it covers every line and
+  branch of both levels and catches 29 of 30 drawn mutants at the top and
+  20 of 20 in control logic. The survivor (bit 1 of tile 4's window counter
   inverted) is equivalent at the ports, since only bits 6 to 4 of the count
   are read and groups of four cycles keep their window number;
 - the register access latency and the window phase after reset are
   specified in the interface and checked at the ports (`test=regs`);
 - the top's west end: a 27 um home region with its own rows, bumps and
-  fence. The top routes with no overflow and 0 router violations, and passes
-  DRC, LVS and static IR (VDD 1.24%, VDD_RING 1.15%, VSS 1.70% against
-  1.8%);
-- top setup, hold and slew in every mode at SS and FF after the top's ECO
-  stage, which rebalances the tile clock stages on the extracted parasitics
-  and holds nets to a fanout of 32; flat timing reads 51.6 ps of skew over
-  all core registers, 25.6 ps at the worst ring hop at SS (24.0 ps at FF)
-  and +10.0 ps hold at FF;
+  fence. Both levels route with no overflow and 0 router violations without
+  an iteration cap, and pass DRC, LVS and static IR;
+- setup, hold and slew in every mode at SS, TT and FF at both levels after
+  each level's single ECO stage. The top's repair times paths into the
+  tiles with 45 ps more setup uncertainty, because the tile's timing view
+  has no on-chip variation inside the tile (Bombarral-IVH constraints, Flow
+  sessions); flat timing then passes with +15.0 ps setup and +1.6 ps hold;
 - project checks on the final netlists: scan shift, four-state reset, power
   cycle (1,911 invalidations, 0 lost, 0 unknown samples), clamps, tile
-  outputs, targets and UPF (811 of 811 clamps) pass;
+  outputs, targets, flat timing with skew, and UPF (811 of 811 clamps) pass;
 - hand-off: `make views` builds GDS, LEF, Liberty at SS, TT and FF, netlist,
   SPEF, SDC of every mode and the UPF of both levels, checked against the
   final netlists, with a manifest; doc/l3_pin_order.rst is generated from
@@ -98,13 +96,13 @@ Closed:
   is at most 2.13% (VSS) against 3%.
 
 Open:
-- flat timing setup -0.4 ps at SS in func from `scan_in[7]` into tile 3's
-  scan input, from the flat run's port-budget reference (signoff/pending);
-- one `make signoff` from an empty build folder at one commit, and release
-  1.0 (`signoff run --release`);
-- the top's insertion delay is still about 478 ps at SS at its registers,
-  set by the tiles' own insertion (189 ps) and the trunk to the eight tile
-  pins;
+- the top's clock insertion is about 479 ps at SS at its registers (mean
+  486.4 ps over all core registers in flat timing), set by the tiles' own
+  insertion (189 ps from the tile pin, behind 32 clock gates) and the trunk
+  to the eight tile pins; it was not reduced;
+- the narrowest figures: top hold +1.6 ps at FF on the L3 stage-1 scan path
+  (`u_l3_pipe.stage1[29]` to `stage1[28]`), and the top's DRC deck, which
+  the tool runs on a sample of 89 of the die's 442 windows;
 - the planned size: about 12,800 placed cells a tile and 10,900 in the top,
   against 21,000 and 14,000; the function was left as it is.
 
@@ -124,7 +122,7 @@ the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make place` | both levels floorplanned and placed, with the tile's abstract views for the top |
 | `make final-tile final-top` | each level through its clock tree, routing, fill, GDS and SPEF (`DRT_END_ITER=N` caps detailed routing) |
 | `make eco-tile eco-top` | the ECO stage on a level's final database: repair on its extracted parasitics (at the top also the tile clock stages), routing of the changed nets, final files again |
-| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the project checks and the hand-off views; hours |
+| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the project checks and the hand-off views; 165 minutes on 8 threads from an empty build folder (run rel2) |
 | `make views` | the hand-off views of both levels under build/views with a manifest, and the L3 pin order compared with doc/l3_pin_order.rst |
 | `make checks` | the project's own checks (doc/checks.rst) on the final stage, or an earlier one with `CHECK_STAGE=3_place` |
 | `make check-upf` | the power intent of both levels read into OpenROAD and matched to the netlists |
