@@ -191,6 +191,11 @@ Release runs
        applicable: frozen, antenna, rebuilt, faults. The figures equal those
        of the run in make signoff.
 
+runs/signoff.csv was then written with ``--record`` by two further runs
+on the same build (rel2-tile-record and rel2-top-record, each SIGNOFF PASS
+with the record check left out, as the tool does when it records), so
+that the recorded figures are those of the release.
+
 .. figure:: img/ivh_top_final.png
 
    The final top of rel2.
