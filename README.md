@@ -57,7 +57,9 @@ signoff` from an empty build folder, on a clean checkout of that commit,
 gave SIGNOFF PASS for the tile and the top, the project checks (`make
 checks`) all passed, and `make views` built every hand-off view with its
 manifest. `signoff run --release` on the same build gave SIGNOFF PASS at
-both levels, with nothing open in signoff/pending.
+both levels, with nothing open in signoff/pending. runs/signoff.csv holds
+the figures of that build, written by runs rel2-tile-record and
+rel2-top-record.
 
 RTL freeze was declared at commit c49d1ae. Later changes to rtl/ name in
 their commit message the report, review or failing test that calls for them
