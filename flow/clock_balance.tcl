@@ -25,11 +25,16 @@ proc sta_pin {iterm} {
   return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
 
-# Register clock pins under a tap, through its leaf buffers
+# Register clock pins under a tap, through its leaf buffers or directly
 proc tap_registers {tap} {
   set pins {}
-  foreach leaf_pin [net_sinks [[$tap findITerm Y] getNet]] {
-    foreach iterm [net_sinks [[[$leaf_pin getInst] findITerm Y] getNet]] {
+  foreach sink [net_sinks [[$tap findITerm Y] getNet]] {
+    set output [[$sink getInst] findITerm Y]
+    if {$output eq "NULL"} {
+      lappend pins [sta_pin $sink]
+      continue
+    }
+    foreach iterm [net_sinks [$output getNet]] {
       lappend pins [sta_pin $iterm]
     }
   }
@@ -45,10 +50,39 @@ proc late_arrival {pins} {
 # routed, and the platform's estimate is restored afterwards.
 set insertion [tile_insertion [lindex $::env(MACRO_LIBS_SS) 0]]
 set shared_cell BUFx4f_ASAP7_75t_SL
-set own_cell BUFx2_ASAP7_75t_SL
 set max_stages 12
 set_wire_rc -signal -layer M6
 estimate_parasitics -placement
+
+# DELAY CELLS
+# The delay stages are the kit's hold buffers, SLVT like the trunk and the
+# tile's tree, so that they keep their share of the delay at FF: their SS to
+# FF delay ratio is 1.63 to 1.78, against 1.61 for BUFx4f. Per ps of delay
+# HB4xp67 takes about a thirteenth of the internal energy of a BUFx4f stage
+# (Liberty tables at TT, 30 ps input slew, 1.5 fF load): in a dev build at
+# commit 4a36970, 31 BUFx4f stages took 0.123 mW of the top's 1.481 mW of
+# clock power. Each entry gives a cell and its delay at SS in ps, from those
+# tables, and a stage takes the largest cell that does not pass the target
+# by more than 8 ps. The kit's flow keeps these cells from synthesis and
+# repair, so they are released here only while the stages are placed.
+set delay_cells {
+  HB4xp67_ASAP7_75t_SL 63
+  HB3xp67_ASAP7_75t_SL 51
+  HB2xp67_ASAP7_75t_SL 40
+  HB1xp67_ASAP7_75t_SL 29
+  BUFx2_ASAP7_75t_SL 22
+}
+set held [get_lib_cells [dict keys $delay_cells]]
+unset_dont_use $held
+
+proc delay_cell {short} {
+  foreach {cell delay} $::delay_cells {
+    if {$delay <= $short + 8.0} {
+      return $cell
+    }
+  }
+  return ""
+}
 
 set tile_arrivals {}
 foreach iterm $tile_pins {
@@ -66,11 +100,38 @@ proc insert_stage {cell name load_pins location} {
   estimate_parasitics -placement
 }
 
+# The instance that drives a pin's net. insert_buffer appends a number to
+# the name that it is given.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no driver on [[$iterm getNet] getName]"
+}
+
+# Puts delay stages in front of some load pins until the latest of the
+# registers in groups, a list of pin lists, is within 10 ps of the target.
+# Each new stage drives the load pins, behind the stages before it.
+proc delay_chain {load_pins groups name location} {
+  set added 0
+  while {$added < $::max_stages} {
+    set latest [tcl::mathfunc::max {*}[lmap pins $groups {late_arrival $pins}]]
+    set cell [delay_cell [expr {$::target - $latest}]]
+    if {$::target - $latest < 10.0 || $cell eq ""} {
+      break
+    }
+    insert_stage $cell ${name}_delay_$added $load_pins $location
+    incr added
+  }
+  return $added
+}
+
 # SHARED STAGES
 # Taps on one trunk net first get stages in common, while the latest of them
-# is early, and then stages of their own. The stages are SLVT like the trunk
-# and the tile's tree, so that they keep their share of the delay at FF. A
-# shared stage drives several taps and is sized for that.
+# is early, and then stages of their own. A BUFx4f drives the taps, sized
+# for several of them, and the delay cells stand in front of it.
 set groups {}
 foreach tap $taps {
   dict lappend groups [[[$tap findITerm A] getNet] getName] $tap
@@ -81,18 +142,17 @@ dict for {net members} $groups {
   }
   set inputs [lmap tap $members {sta_pin [$tap findITerm A]}]
   set location [centroid [lmap tap $members {$tap findITerm A}]]
+  set registers [lmap tap $members {set under_tap($tap)}]
+  set name [string map {clknet_ {}} $net]
   set added 0
-  set step 20.0
-  while {$added < $max_stages} {
-    set latest [tcl::mathfunc::max {*}[lmap tap $members {late_arrival $under_tap($tap)}]]
-    if {$latest >= $target - $step / 2} {
-      break
-    }
-    insert_stage $shared_cell [string map {clknet_ {}} $net]_delay_$added $inputs $location
-    incr added
-    set step [expr {[tcl::mathfunc::max {*}[lmap tap $members {late_arrival $under_tap($tap)}]] - $latest}]
+  set latest [tcl::mathfunc::max {*}[lmap pins $registers {late_arrival $pins}]]
+  if {$target - $latest >= 10.0} {
+    insert_stage $shared_cell ${name}_drive $inputs $location
+    set drive [driver_of [[lindex $members 0] findITerm A]]
+    set added [expr {1 + [delay_chain [sta_pin [$drive findITerm A]] $registers $name $location]}]
   }
-  puts [format "BALANCE %s %d taps, %d shared stages" $net [llength $members] $added]
+  puts [format "BALANCE %s %d taps, %d shared stages, latest %.1f ps" $net [llength $members] $added \
+    [tcl::mathfunc::max {*}[lmap pins $registers {late_arrival $pins}]]]
 }
 
 # OWN STAGES
@@ -103,17 +163,11 @@ foreach tap $taps {
   if {$target - $before > 250.0} {
     error "tap [$tap getName] at [format %.1f $before] ps against [format %.1f $target] ps: the tree is broken"
   }
-  set added 0
-  set step 20.0
-  while {[late_arrival $pins] < $target - $step / 2 && $added < $max_stages} {
-    set last [late_arrival $pins]
-    insert_stage $own_cell [$tap getName]_delay_$added [sta_pin $input] [sink_point $input]
-    incr added
-    set step [expr {[late_arrival $pins] - $last}]
-  }
+  set added [delay_chain [sta_pin $input] [list $pins] [$tap getName] [sink_point $input]]
   puts [format "BALANCE %s %d registers %.1f ps, %d stages, now %.1f ps" \
     [$tap getName] [llength $pins] $before $added [late_arrival $pins]]
 }
 
+set_dont_use $held
 source $::env(FLOW_DIR)/platform_rc.tcl
 set_wire_rc -clock -layer M6

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^clktap_[0-9]+$} $name]} {
     lappend drivers $inst tap
-  } elseif {[regexp {^(clkroot|clktrunk|clktrunk_east|clktile_west|clktile_east|clktap_[0-9]+)_delay_[0-9]+$} $name]} {
+  } elseif {[regexp {^(clkroot|clktrunk|clktrunk_east|clktile_west|clktile_east|clktap_[0-9]+)_(delay_|drive)[0-9]+$} $name]} {
     lappend drivers $inst trunk
   }
 }

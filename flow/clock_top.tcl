@@ -3,20 +3,52 @@
 # the middle of the four tile columns and feeds two buffers, one for each
 # half, which drive the clock pins of the four tiles around them. All eight
 # tile pins are so the same distance from the gate. The top's own registers
-# hang on taps off the trunk, each tap driving its leaf buffers, and the
-# balance step below then delays every tap to the tiles' flip-flops.
+# hang on taps off the trunk, each tap driving its leaf buffers or lone
+# flip-flops, and the balance step then delays every tap to the tiles'
+# flip-flops.
 
 set trunk_master BUFx24_ASAP7_75t_SL
 set gate_master ICGx8DC_ASAP7_75t_SL
-set tap_master BUFx16f_ASAP7_75t_SL
-set leaf_master BUFx12f_ASAP7_75t_SL
 set leaf_size 24
-# A leaf whose flip-flops spread further than this, in um, is split: in a
-# dev build after commit 247c292 one leaf of 24 L3 output flip-flops spanned
-# 158 um and gave them 101.8 ps of clock slew at TT (limit 60 ps) and
-# 47.6 ps of port skew at SS (limit 44.4 ps); the next widest spanned 57 um.
-set leaf_span 60
+# A leaf whose flip-flops spread over a box wider plus higher than this, in
+# um, is split. In a dev build at commit 4a36970, which measured the longer
+# side only (limit 60 um), one leaf held 21 L3 stage flip-flops within 5 um
+# and two flip-flops 52 um west and 52 um south of them. The one to the
+# south had 61.3 ps of clock slew at TT (limit 60 ps) and the latest clock
+# at the ports. Compact leaves measure 6 to 15 um, and columns of 24
+# flip-flops 58 um.
+set leaf_span 50
+# A group of this many flip-flops or fewer gets no leaf buffer: its clock
+# pins hang on a tap directly. These are the clamp enables, one beside each
+# tile. With a leaf buffer each, on taps 60 to 110 um away, they came 35 to
+# 41 ps after the mean arrival at SS on the placement estimate, against a
+# port skew limit of 44.4 ps.
+set alone_size 2
 set tap_size 8
+# Taps are split like leaves, so that a lone clamp enable far from the
+# others gets a small tap beside it, which the balance step then delays like
+# any other tap.
+set tap_span 60
+
+# The leaves and taps are LVT, as the plan gives clock buffers: they lie
+# behind the taps' delay stages, so their slower edge costs no insertion at
+# the tiles, and LVT takes about 9% less internal power than SLVT. A leaf is
+# sized for the flip-flops that it drives, and a tap for its leaves.
+proc leaf_master {count} {
+  if {$count <= 6} {
+    return BUFx4f_ASAP7_75t_L
+  } elseif {$count <= 14} {
+    return BUFx8_ASAP7_75t_L
+  }
+  return BUFx12f_ASAP7_75t_L
+}
+
+proc tap_master {count} {
+  if {$count <= 2} {
+    return BUFx4f_ASAP7_75t_L
+  }
+  return BUFx12f_ASAP7_75t_L
+}
 
 # The clock nets are estimated on M6, which carries the trunk's east-west
 # runs.
@@ -81,12 +113,19 @@ swap_master $gate $gate_master
 # and beyond.
 set halfway_x [expr {$middle_x / 2}]
 set leaves {}
+set tap_loads {}
 foreach group [cluster_sinks $registers $leaf_size $leaf_span] {
-  lappend leaves [insert_driver $block $clock_net $group $leaf_master clkleaf_[llength $leaves] [centroid $group]]
+  if {[llength $group] <= $alone_size} {
+    lappend tap_loads {*}$group
+    continue
+  }
+  set leaf [insert_driver $block $clock_net $group [leaf_master [llength $group]] clkleaf_[llength $leaves] \
+              [centroid $group]]
+  lappend leaves $leaf
+  lappend tap_loads [$leaf findITerm A]
 }
 set zones {near {} mid {} far {}}
-foreach leaf $leaves {
-  set pin [$leaf findITerm A]
+foreach pin $tap_loads {
   lassign [sink_point $pin] x
   if {$x < $halfway_x / 2} {
     dict lappend zones near $pin
@@ -102,8 +141,9 @@ dict for {zone pins} $zones {
   if {[llength $pins] == 0} {
     continue
   }
-  foreach group [cluster_sinks $pins $tap_size] {
-    set tap [insert_driver $block $clock_net $group $tap_master clktap_[llength $taps] [centroid $group]]
+  foreach group [cluster_sinks $pins $tap_size $tap_span] {
+    set tap [insert_driver $block $clock_net $group [tap_master [llength $group]] clktap_[llength $taps] \
+               [centroid $group]]
     lappend taps $tap
     dict lappend tap_pins $zone [$tap findITerm A]
   }

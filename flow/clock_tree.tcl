@@ -35,10 +35,15 @@ proc net_sinks {net} {
 
 # Splits sinks into groups of at most size by cutting the longer side of
 # their bounding box, so that every group covers a compact area and the
-# groups come out nearly equal.
+# groups come out nearly equal. With a span, in um, a group whose box is
+# wider plus higher than that is split too. Such a group is cut at the widest
+# gap along its longer side when that gap is at least three times the mean
+# one, so that a flip-flop far from the rest leaves alone and does not take
+# half of the others with it; otherwise it is cut in the middle.
 proc cluster_sinks {sinks size {span 0}} {
   set count [llength $sinks]
-  if {$count <= $size && ($span == 0 || $count < 2 || [sink_span $sinks] <= $span)} {
+  set wide [expr {$span > 0 && $count >= 2 && [sink_span $sinks] > $span}]
+  if {$count <= $size && !$wide} {
     return [list $sinks]
   }
   set points {}
@@ -54,14 +59,30 @@ proc cluster_sinks {sinks size {span 0}} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set index [expr {$width >= $height ? 1 : 2}]
   set points [lsort -integer -index $index $points]
-  set groups [expr {max(2, ($count + $size - 1) / $size)}]
-  set split [expr {$count * (($groups + 1) / 2) / $groups}]
+  if {$count <= $size} {
+    set split [expr {$count / 2}]
+    set widest -1
+    set widest_at 0
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $points $i $index] - [lindex $points [expr {$i - 1}] $index]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set widest_at $i
+      }
+    }
+    if {$widest * ($count - 1) >= 3 * max($width, $height)} {
+      set split $widest_at
+    }
+  } else {
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set split [expr {$count * (($groups + 1) / 2) / $groups}]
+  }
   set first [lmap point [lrange $points 0 [expr {$split - 1}]] {lindex $point 0}]
   set second [lmap point [lrange $points $split end] {lindex $point 0}]
   return [concat [cluster_sinks $first $size $span] [cluster_sinks $second $size $span]]
 }
 
-# The longer side, in um, of the box round some sinks.
+# The width plus the height, in um, of the box round some sinks.
 proc sink_span {sinks} {
   set xs {}
   set ys {}
@@ -72,7 +93,7 @@ proc sink_span {sinks} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [ord::dbu_to_microns [expr {max($width, $height)}]]
+  return [ord::dbu_to_microns [expr {$width + $height}]]
 }
 
 # Puts a new driver between a net and some of its sinks. The driver's input
