@@ -355,11 +355,12 @@ edge. The trunk runs east along the spine's centre line (62.1 um):
      - beside the tile clock gate
      - the taps in the east half (L3 stage 2)
    * - taps
-     - ``BUFx16f_ASAP7_75t_SL``
-     - centroid of their leaves
-     - eight leaf buffers each at most
+     - ``BUFx12f_ASAP7_75t_L``; ``BUFx4f_ASAP7_75t_L`` for one or two loads
+     - centroid of their loads
+     - eight leaf buffers or lone registers at most
    * - leaves
-     - ``BUFx12f_ASAP7_75t_SL``
+     - ``BUFx12f_ASAP7_75t_L`` (15 to 24 registers), ``BUFx8_ASAP7_75t_L``
+       (7 to 14), ``BUFx4f_ASAP7_75t_L`` (3 to 6)
      - centroid of their registers
      - 24 registers at most
 
@@ -372,33 +373,63 @@ so the eight pins need no balancing among themselves.
 
 The leaves of the top's registers are formed by cutting the registers
 along the longer side of their bounding box until each group has 24 or
-fewer. The leaves are then split into three zones along the spine (the home
-region's end, up to the tile clock gate, and beyond it), and the leaves of
-each zone are cut the same way into taps of eight at most. A tap hangs on
-its zone's trunk net.
+fewer and its box is at most 50 um wide plus high. A group that is cut for
+its size is cut in the middle. A group that is cut for its spread is cut at
+the widest gap along its longer side when that gap is at least three times
+the mean gap, so that a register far from the rest leaves the group alone,
+and in the middle otherwise. In a dev build at commit 4a36970, which
+measured the longer side only (at most 60 um), one leaf held 21 L3 stage
+registers within 5 um and two registers 52 um west and 52 um south of them;
+the southern one had 61.3 ps of clock slew at TT, over the 60 ps limit.
 
-Without delay, the top's registers would be clocked about 180 ps before
-the tiles' flip-flops. The tile pins come after the gate and the tile
-buffers, and the tiles add their own insertion (118.7 ps at SS in the tile's
-Liberty) behind their pins. The balance step (``flow/clock_balance.tcl``)
-closes that gap with SLVT buffer stages, so that the stages scale with the
-trunk and the tile's tree between SS and FF. Taps on one trunk net first
-share ``BUFx4f_ASAP7_75t_SL`` stages while the latest of them is early. Each
-tap then gets ``BUFx2_ASAP7_75t_SL`` stages of its own, until its
-registers' mean late arrival is within half a stage (about 8 ps) of the
-tiles' flip-flops. The arrivals are
-estimated on M6 for every net, since the estimate counts the nets behind
-the tile clock gate as signal nets and would otherwise place the tile pins
-about 20 ps late. After routing, the ECO stage (``flow/clock_eco.tcl``)
-compares each tile's flip-flops with the home ring registers on the
-extracted parasitics, and puts ``BUFx4f_ASAP7_75t_SL`` stages in front of a
-tile pin that is more than half a stage early.
+Groups of one or two registers get no leaf buffer, and their clock pins
+hang on a tap directly. These are the clamp enables, one beside each tile,
+60 to 110 um from the other registers. The leaves and the lone registers
+are then split into three zones along the spine (the home region's end, up
+to the tile clock gate, and beyond it), and each zone is cut the same way
+into taps of eight loads at most and at most 60 um wide plus high. A lone
+clamp enable so gets a small tap beside it. A tap hangs on its zone's trunk
+net. With a leaf buffer each, on taps 60 to 110 um away, the clamp enables
+were clocked 35 to 41 ps after the mean arrival at SS on the placement
+estimate, against a port skew limit of 44.4 ps.
+
+Without delay, the top's registers would be clocked more than 100 ps
+before the tiles' flip-flops. The tile pins come after the gate and the
+tile buffers, and the tiles add their own insertion (about 126 ps at SS in
+the tile's Liberty) behind their pins. The balance step
+(``flow/clock_balance.tcl``) closes that gap with SLVT delay stages, so
+that the stages scale with the trunk and the tile's tree between SS and FF.
+Taps on one trunk net first share a ``BUFx4f_ASAP7_75t_SL``, which drives
+them, and a chain of delay stages in front of it, while the latest of them
+is early. Each tap then gets a chain of its own, until its registers' mean
+late arrival is within 10 ps of the tiles' flip-flops.
+
+The delay stages are the kit's hold buffers. A stage takes the largest of
+``HB4xp67``, ``HB3xp67``, ``HB2xp67``, ``HB1xp67`` (SLVT, 63, 51, 40 and
+29 ps at SS by the Liberty tables at 30 ps input slew and 1.5 fF) and
+``BUFx2_ASAP7_75t_SL`` (22 ps) that does not pass the target by more than
+8 ps. Per ps of delay, ``HB4xp67_ASAP7_75t_SL`` takes about a thirteenth of
+the internal energy of a ``BUFx4f_ASAP7_75t_SL`` stage at TT. In the dev
+build at commit 4a36970, 31 ``BUFx4f`` stages in chains took 0.123 mW of
+the top's 1.481 mW of clock power. Their delay falls from SS to FF by a
+factor of 1.6 to 1.8, as a ``BUFx4f`` stage's does. The flow keeps the
+hold buffers from synthesis and repair, so the balance step releases them
+only while it places its stages.
+
+The arrivals are estimated on M6 for every net, since the estimate counts
+the nets behind the tile clock gate as signal nets and would otherwise
+place the tile pins about 20 ps late. After routing, the ECO stage
+(``flow/clock_eco.tcl``) compares each tile's flip-flops with the home ring
+registers on the extracted parasitics, and puts ``BUFx4f_ASAP7_75t_SL``
+stages in front of a tile pin that is more than half a stage early.
 
 The trunk nets between the root and the tile buffers carry a non-default
-rule: 0.16 um on M6 and M7 and 0.12 um on M5, at 0.072 um spacing. These are
-the next widths after the minimum that the layers' width tables allow, and
-the spacing that such a width needs. Twice the minimum width is not a legal
-width on these layers. The nets to the ``clk`` pin and to the tile pins keep
+rule: 0.16 um on M7, the next width after the minimum that its width table
+allows, and 0.072 um spacing on M5 to M7, the spacing that such a width
+needs. Twice the minimum width is not a legal width on these layers. With
+0.12 um on M5 and 0.16 um on M6 as well, sign-off's routing check found six
+to ten Metal_Spacing markers on M5 and M6 beside the wide wires (run rel10
+and a dev build after commit 247c292), which the router had not reported. The nets to the ``clk`` pin and to the tile pins keep
 the default rule, because a wide wire that ends on a minimum-width M5 pin
 breaks the rectangles-only rule (three such markers at the tile's clock pin
 in a first routing). A rule of spacing alone on those nets stopped the top's
@@ -420,10 +451,15 @@ its vias add up to. The wide rule therefore buys no
 delay in analysis, only spacing and margin, and the balance step estimates
 every net at M6's minimum-width values.
 
-SLVT cells are used for the trunk, the gate, the taps and the leaves, as in
-the tile. At SS and 24 fF the gate takes 54 ps in LVT and 44 ps in SLVT. By
-the Liberty tables the tile's three stages would take about 23 ps more in
-LVT, which puts its insertion over the 140 ps target.
+SLVT cells are used for the trunk, the gate, the tile buffers and the delay
+stages, as in the tile. At SS and 24 fF the gate takes 54 ps in LVT and
+44 ps in SLVT. By the Liberty tables the tile's three stages would take
+about 23 ps more in LVT, which puts its insertion over the 140 ps target.
+The top's taps and leaves are LVT, as the plan gives clock buffers: they
+stand behind the delay stages, so their slower edge costs no insertion at
+the tile pins, only delay that the stages would otherwise add, and a
+``BUFx12f`` takes about 9% less internal energy in LVT than in SLVT
+(Liberty at TT).
 
 Strips
 ~~~~~~

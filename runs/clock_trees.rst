@@ -327,20 +327,80 @@ swaps, -32.2 ps in the flow's timing with its 45 ps tile margin.
 - power: 40.84 mW with the tiles, ``clock_power_mw`` 1.481; mean ``clk``
   arrival at the top's registers 307.8 ps at SS, clock skew 50.6 ps.
 
+dev7-top (commit faee603, by stages)
+------------------------------------
+
+dev6-top's tree took 0.123 mW in 31 ``BUFx4f_ASAP7_75t_SL`` delay stages,
+0.957 mW in 57 SLVT leaves, six of them for one to six flip-flops, and its
+slew pin hung on a leaf whose box was 55.4 um wide and 53.2 um high: 21 L3
+stage flip-flops within 5 um, and a home ring flip-flop and a clamp enable
+52 um away on two sides. Commit faee603 changed four things
+(doc/floorplan.rst, Clock tree):
+
+- a leaf is split when its box is wider plus higher than 50 um, at its
+  widest gap when one flip-flop stands far off;
+- groups of one or two flip-flops, the clamp enables, hang on a tap
+  directly, and taps are split like leaves (60 um), so that a lone clamp
+  enable gets a small tap beside it;
+- leaves and taps are LVT and sized for their load;
+- the delay stages are the kit's SLVT hold buffers behind one ``BUFx4f``
+  per trunk net.
+
+Trials at the tree stage, on dev6's placed top (flow's stage report, SS
+setup and FF hold on the placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Delay stages
+     - Setup SS / hold FF, ps
+     - Note
+   * - hold buffers, LVT leaves, span 50 um
+     - 14 (3 ``BUFx4f``, 11 hold buffers and ``BUFx2``)
+     - -9.8 / -7.7
+     - eight clamp enables on leaves of their own, 60 to 110 um from their
+       taps, 35 to 41 ps after the mean arrival; the worst setup path
+       starts at one of them
+   * - lone flip-flops on taps, taps split at 60 um
+     - 18
+     - +15.0 / -3.4
+     - ``BUFx16f`` taps
+   * - taps ``BUFx12f_ASAP7_75t_L`` (commit faee603)
+     - 17 (3 ``BUFx4f``, 13 hold buffers, one ``BUFx2``)
+     - +11.8 / -4.0
+     - no leaf wider plus higher than 21 um; 731 hold buffers in the
+       tree stage's repair (rel10: 667)
+
+The hold buffers' delay falls from SS to FF a little more than the SLVT
+buffers' did: on the first trial the home ring registers were clocked
+8.6 ps earlier at FF than in rel10, at the same arrival at SS, which the
+tree stage's hold repair and the ECO absorb. That top was then routed in
+dev6's build folder on rel10's tile views (6 threads). Global routing had
+no overflow (M2 31.4%, M6 7.3%). The ECO's clock step found the tiles'
+flip-flops 19 to 30 ps before the home ring registers on extracted wires
+and put one ``BUFx4f_ASAP7_75t_SL`` stage in front of every tile pin
+(rel10: none). Its first round read setup -1.9 ps and its second, of three
+threshold swaps, +14.2 ps in the flow's timing with its 45 ps tile margin.
+Sign-off ``--only clocks,routing,slack,power``:
+
+- clocks: passed; clock slew at TT 31.0 ps (limit 60 ps), port skew
+  21.7 ps at SS (limit 44.4 ps);
+- routing: passed, 0 markers;
+- slack: setup +49.5 ps at SS, hold +9.3 ps at FF;
+- power: 40.71 mW with the tiles; ``clock_power_mw`` 1.252 (target
+  1.35): 59 ``BUFx12f_ASAP7_75t_L`` 0.906 mW, five ``BUFx24`` 0.146 mW,
+  three ``BUFx4f_ASAP7_75t_SL`` drivers of the delay chains 0.059 mW,
+  the ECO's eight tile-pin stages 0.050 mW, the 13 hold buffers and one
+  ``BUFx2`` 0.020 mW, the tile clock gate 0.021 mW (scripts/clock_power.py
+  on sign-off's power table); mean ``clk`` arrival at the top's registers
+  297.1 ps at SS, clock skew 34.2 ps.
+
 What was not run or not met
 ---------------------------
 
-- No run from an empty build folder has been made of commit 4a36970 or
-  later, so release 1.1 has no clean build that passes at the top. The
-  tile passes every sign-off check but the record in rel10.
-- The top's clock slew at TT: 61.3 ps at one clamp-enable flip-flop in
-  dev6-top (limit 60 ps), tb/pending. Its leaf, ``clkleaf_26``, drives
-  23 flip-flops over 55.4 um, under the 60 um span; rel10's next widest
-  leaves spanned 52.9 to 56.5 um. A smaller span has not been tried.
-- The top's clock power: 1.420 mW in rel10 and 1.481 mW in dev6-top,
-  against a target of 1.35 mW (release 1.0: 1.819 mW). Only one design
-  of the top's tree has been built, so the target stands unmet, without
-  the three attempts that would settle it.
+- The clean run of commit faee603 (rel11) is recorded in the next
+  section when it ends.
 - The tile's setup margin is thin: +2.5 ps at SS in sign-off, on
   ``tile_reset`` to ``u_agent_table.write_pointer[0]``, where four hold
   buffers that the ECO placed for the port's -40 ps hold budget sit on the

@@ -483,3 +483,14 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - n/a
      - clock_trees
+   * - dev7-top
+     - faee603 (by stages)
+     - top
+     - from the tree stage in dev6's build folder on rel10's tile views, hold-buffer delay stages, LVT leaves and taps, compact leaves, after ECO (two rounds); sign-off --only clocks, routing, slack, power: all passed, clock slew 31.0 ps at TT, port skew 21.7 ps, clock_power_mw 1.252
+     - +49.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - n/a
+     - clock_trees
