@@ -357,7 +357,7 @@ setup and FF hold on the placement estimate):
      - Setup SS / hold FF, ps
      - Note
    * - hold buffers, LVT leaves, span 50 um
-     - 14 (3 ``BUFx4f``, 11 hold buffers and ``BUFx2``)
+     - 14
      - -9.8 / -7.7
      - eight clamp enables on leaves of their own, 60 to 110 um from their
        taps, 35 to 41 ps after the mean arrival; the worst setup path
