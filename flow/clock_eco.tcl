@@ -5,11 +5,20 @@
 # had their flip-flops 30 to 45 ps before the home ring registers, and the
 # tiles with two stages 10 to 15 ps after them, which put five ring hops
 # over the 40 ps skew of the specification. Here each tile pin gets stages
-# added or taken away, one stage (about 23 ps at SS) at a time, until its
-# flip-flops are within half a stage of the home ring registers. The stages
-# are SLVT, like the trunk and the tile's tree.
+# added or taken away, one stage (about 23 ps at SS and 15 ps at FF) at a
+# time. The stages are SLVT, like the trunk and the tile's tree.
+#
+# The count is the one that leaves the smaller of the two corners' offsets
+# between the tile's flip-flops and the home ring registers the least,
+# because the tile's tree loses less delay from SS to FF (126 to 89 ps, the
+# Liberty views' mid-points) than the top's stages do. In run rel11 the
+# count was judged at SS alone: one stage on every tile pin took the SS
+# offset from about 25 ps to 2 ps but the FF offset from about 15 ps to
+# 28 ps, and flat timing found 49.2 ps of skew at FF on the hop from stop 7
+# (limit 40 ps).
 
 set eco_stage_ps 23.0
+set eco_stage_ff_ps 15.0
 set eco_balance_cell BUFx4f_ASAP7_75t_SL
 
 proc eco_mean {values} {
@@ -58,10 +67,29 @@ foreach name [dict keys $eco_home] {
 if {[llength $eco_home_pins] == 0} {
   error "no home ring registers found"
 }
+# With SS and FF loaded, the late arrival is the one at SS and the early
+# arrival the one at FF.
 set eco_target [eco_mean [lmap pin $eco_home_pins {get_property $pin arrival_max_rise}]]
+set eco_target_ff [eco_mean [lmap pin $eco_home_pins {get_property $pin arrival_min_rise}]]
 set eco_insertion [eco_insertion [lindex $::env(MACRO_LIBS_SS) 0]]
-puts [format "CLOCK ECO home ring registers %d at %.1f ps, tile insertion %.1f ps" \
-  [llength $eco_home_pins] $eco_target $eco_insertion]
+set eco_insertion_ff [eco_insertion [lindex $::env(MACRO_LIBS_FF) 0]]
+puts [format "CLOCK ECO home ring registers %d at %.1f ps (FF %.1f ps), tile insertion %.1f ps (FF %.1f ps)" \
+  [llength $eco_home_pins] $eco_target $eco_target_ff $eco_insertion $eco_insertion_ff]
+
+# The change in stages, from -3 to +3, that leaves the larger of the two
+# corners' offsets the least.
+proc eco_stage_change {early_ss early_ff} {
+  set best 0
+  set best_offset 1e9
+  foreach change {0 -1 1 -2 2 -3 3} {
+    set offset [expr {max(abs($early_ss - $change * $::eco_stage_ps), abs($early_ff - $change * $::eco_stage_ff_ps))}]
+    if {$offset < $best_offset - 0.05} {
+      set best $change
+      set best_offset $offset
+    }
+  }
+  return $best
+}
 
 # STAGES
 set eco_rerouted {}
@@ -72,7 +100,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set pin [get_pins $name/clk]
   set arrival [expr {[get_property $pin arrival_max_rise] + $eco_insertion}]
-  set stages [expr {round(($eco_target - $arrival) / $eco_stage_ps)}]
+  set arrival_ff [expr {[get_property $pin arrival_min_rise] + $eco_insertion_ff}]
+  set stages [eco_stage_change [expr {$eco_target - $arrival}] [expr {$eco_target_ff - $arrival_ff}]]
   set iterm [$inst findITerm clk]
   set change 0
   while {$stages < 0} {
@@ -105,7 +134,7 @@ foreach inst [$block getInsts] {
     incr stages -1
     incr change
   }
-  puts [format "CLOCK ECO %s flip-flops %.1f ps, %+d stages" $name $arrival $change]
+  puts [format "CLOCK ECO %s flip-flops %.1f ps (FF %.1f ps), %+d stages" $name $arrival $arrival_ff $change]
 }
 
 # The nets whose loads changed lose their wires, so that they are routed

@@ -3,9 +3,8 @@
 # the middle of the four tile columns and feeds two buffers, one for each
 # half, which drive the clock pins of the four tiles around them. All eight
 # tile pins are so the same distance from the gate. The top's own registers
-# hang on taps off the trunk, each tap driving its leaf buffers or lone
-# flip-flops, and the balance step then delays every tap to the tiles'
-# flip-flops.
+# hang on taps off the trunk, each tap driving its leaf buffers, and the
+# balance step then delays every tap to the tiles' flip-flops.
 
 set trunk_master BUFx24_ASAP7_75t_SL
 set gate_master ICGx8DC_ASAP7_75t_SL
@@ -18,16 +17,16 @@ set leaf_size 24
 # at the ports. Compact leaves measure 6 to 15 um, and columns of 24
 # flip-flops 58 um.
 set leaf_span 50
-# A group of this many flip-flops or fewer gets no leaf buffer: its clock
-# pins hang on a tap directly. These are the clamp enables, one beside each
-# tile. With a leaf buffer each, on taps 60 to 110 um away, they came 35 to
-# 41 ps after the mean arrival at SS on the placement estimate, against a
-# port skew limit of 44.4 ps.
-set alone_size 2
 set tap_size 8
-# Taps are split like leaves, so that a lone clamp enable far from the
-# others gets a small tap beside it, which the balance step then delays like
-# any other tap.
+# Taps are split like leaves, so that a clamp enable far from the other
+# registers, on a leaf of its own, gets a small tap beside it, which the
+# balance step then delays like any other tap. With the clamp enables' leaves
+# on taps 60 to 110 um away, in a trial on the placed top of a dev build at
+# commit 4a36970, they were clocked 35 to 41 ps after the mean arrival at
+# SS on the placement estimate, against a port skew limit of 44.4 ps. Hung
+# on a tap directly, with no leaf buffer, two home ring registers came 28 ps
+# before the mean at SS in run rel11, and 49.2 ps of skew at FF on the hop
+# from stop 7 (limit 40 ps), so every group keeps its leaf.
 set tap_span 60
 
 # The leaves and taps are LVT, as the plan gives clock buffers: they lie
@@ -115,10 +114,6 @@ set halfway_x [expr {$middle_x / 2}]
 set leaves {}
 set tap_loads {}
 foreach group [cluster_sinks $registers $leaf_size $leaf_span] {
-  if {[llength $group] <= $alone_size} {
-    lappend tap_loads {*}$group
-    continue
-  }
   set leaf [insert_driver $block $clock_net $group [leaf_master [llength $group]] clkleaf_[llength $leaves] \
               [centroid $group]]
   lappend leaves $leaf
