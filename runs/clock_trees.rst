@@ -396,6 +396,53 @@ Sign-off ``--only clocks,routing,slack,power``:
   on sign-off's power table); mean ``clk`` arrival at the top's registers
   297.1 ps at SS, clock skew 34.2 ps.
 
+rel11 (commit faee603, 8 threads)
+---------------------------------
+
+``make signoff`` on a clean checkout of faee603, from an empty build
+folder, with only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``
+set and an empty home folder; 95 minutes to the end of the views. The tile
+came out as in rel10, figure for figure (the ECO met DRT-1231 at the same
+pin and routed it on the second attempt). The ECO's clock step found the
+tiles' flip-flops 20 to 30 ps before the home ring registers at SS and put
+one stage in front of every tile pin.
+
+- Tile: SIGNOFF OPEN, with the record open only (runs/signoff.csv still
+  held release 1.0's figures): setup +2.5 ps at SS, hold +9.6 ps at FF,
+  3.930 mW, 2,190.1 um2.
+- Top: SIGNOFF FAIL on one item, the pending row of the top's clocks
+  under which nothing failed any more; every other check passed, the
+  record and levels open as expected. Setup +54.4 ps at SS, hold +9.3 ps
+  at FF, 40.70 mW with the tiles, ``clock_power_mw`` 1.255, clock slew
+  32.2 ps at TT, port skew 20.2 ps, 1,349.7 um2, mean ``clk`` arrival at
+  the top's registers 300.9 ps at SS.
+- ``make checks``: scan, four-state reset and power cycle passed; flat
+  timing failed, so make stopped before the clamps, tile outputs, targets
+  and UPF checks. Flat timing: setup +25.9 ps at SS, hold +9.3 ps at FF,
+  mean ``clk`` arrival over all 26,916 core registers 309.8 ps at SS and
+  211.0 ps at FF, skew 45.2 and 59.6 ps, hop skew 30.1 ps at SS and
+  49.2 ps at FF on ``stop7_to_home`` (limit 40 ps).
+- The views were built and their manifests matched. They name commit
+  26b2cb3 with a changed working tree, because the checkout was moved on
+  by two record commits and its tb/pending edited for the record runs
+  while the views were written; the flow's files were the same.
+
+At SS the tiles' flip-flops and the home ring registers were aligned
+(311 and 309 ps), but at FF the tiles came 28 ps after them (213 and
+185 ps): the tile's tree loses less delay from SS to FF (126 to 89 ps in
+its Liberty views) than the top's stages, and the ECO's stage had moved
+the tiles later at both corners. The two registers at the hop's end,
+``u_home_ring.returned_token`` and ``returned_valid``, hung on a tap with
+no leaf of their own and came another 28 ps early. Commit a942e0e gives
+every register group a leaf again and lets the ECO's clock step take the
+stage count that leaves the larger of the SS and FF offsets least.
+
+The record was then renewed on rel11's build, with its checkout moved on
+to 26b2cb3 and the record rows taken out of tb/pending: runs
+rel11-tile-record and rel11-top-record, ``signoff run --record``, gave
+SIGNOFF PASS at both levels (27 and 29 checks, the record left out as the
+tool does when it records) and wrote runs/signoff.csv.
+
 What was not run or not met
 ---------------------------
 

@@ -494,3 +494,36 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - n/a
      - clock_trees
+   * - rel11
+     - faee603
+     - tile
+     - make signoff from an empty build folder, after ECO; sign-off: SIGNOFF OPEN, the record open (release 1.0's figures)
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2190.1
+     - clock_trees
+   * - rel11
+     - faee603
+     - top
+     - make signoff from an empty build folder, after ECO (two rounds, one clock stage on every tile pin); sign-off: SIGNOFF FAIL on the stale pending row of the clocks only; flat timing failed (hop skew 49.2 ps at FF, stop 7 to home)
+     - +54.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1349.7
+     - clock_trees
+   * - rel11-tile-record, rel11-top-record
+     - 26b2cb3 (rel11's build)
+     - both
+     - signoff run --record: SIGNOFF PASS at both levels (27 and 29 checks); runs/signoff.csv renewed
+     - +2.5 / +54.4
+     - 0
+     - +9.6 / +9.3
+     - 0
+     - 0
+     - 2190.1 / 1349.7
+     - clock_trees
