@@ -443,6 +443,34 @@ rel11-tile-record and rel11-top-record, ``signoff run --record``, gave
 SIGNOFF PASS at both levels (27 and 29 checks, the record left out as the
 tool does when it records) and wrote runs/signoff.csv.
 
+dev8-top (commit a942e0e, by stages)
+------------------------------------
+
+The top was built again from its tree stage in dev6's build folder, on
+rel10's tile views, with commit a942e0e, on 6 threads. Every register
+group has its leaf again; the clamp enables' leaves have taps of their own.
+The tree has 21 delay stages (three ``BUFx4f`` drivers, eleven hold
+buffers, seven ``BUFx2``) and the tree stage's hold repair placed 698
+buffers. The ECO's clock step read, with SS and FF loaded, the tiles'
+flip-flops 12 to 19 ps before the home ring registers at SS and 30 to
+37 ps after them at FF, and put no stage on any tile pin. Its first
+round read setup -2.5 ps in the flow's timing with its 45 ps tile margin,
+and its second made six threshold swaps.
+
+- Sign-off ``--only clocks,slack,power``: all passed; clock slew 31.3 ps
+  at TT, port skew 19.8 ps at SS, setup +42.5 ps at SS, hold +9.6 ps at
+  FF, 40.58 mW with the tiles, ``clock_power_mw`` 1.253, mean ``clk``
+  arrival at the top's registers 293.9 ps at SS.
+- Flat timing (``make check-flat-timing``): passed; setup +26.0 ps at SS,
+  hold +9.6 ps at FF, mean ``clk`` arrival over all 26,916 core registers
+  284.7 ps at SS and 191.9 ps at FF, skew 39.1 and 42.4 ps, hop skew
+  32.4 ps at SS (``home_to_stop0`` 30.5 ps) and 22.6 ps at FF.
+
+The ECO's offsets at FF are early arrivals (with the 0.95 derate) against
+the Liberty views' mid-point, so they read later tiles than flat timing's
+mean of early and late arrivals does: flat timing put the tiles' flip-flops
+14 ps after the home ring registers at FF and 17 ps before them at SS.
+
 What was not run or not met
 ---------------------------
 

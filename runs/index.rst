@@ -527,3 +527,14 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - 2190.1 / 1349.7
      - clock_trees
+   * - dev8-top
+     - a942e0e (by stages)
+     - top
+     - from the tree stage in dev6's build folder on rel10's tile views, every register group with its leaf, ECO's clock step on both corners (no stage), after ECO (two rounds); sign-off --only clocks, slack, power: all passed, clock_power_mw 1.253; flat timing passed (hop skew 32.4 ps SS, 22.6 ps FF)
+     - +42.5
+     - 0
+     - +9.6
+     - 0
+     - n/a
+     - n/a
+     - clock_trees
