@@ -334,16 +334,20 @@ in the last column name the run that made them.
        of 98.6 um came to 4.09 kOhm). The estimate at minimum width is
        therefore the one that matches. The ECO stage compares the tiles
        with the home ring registers again on extracted parasitics.
-     - Flat timing of run rel10: worst hop skew 32.7 ps at SS
-       (``stop7_to_home``), 24.8 ps on ``home_to_stop0``
+     - Flat timing of run rel12: worst hop skew 34.7 ps at SS
+       (``ready_stop0_to_home``), 33.3 ps on ``home_to_stop0``
    * - K3
      - LVT delay stages scale by 0.55 from SS to FF and the SLVT trunk and
        tile trees by 0.645, so the home registers balanced at SS are
        25.5 ps early at FF.
      - serious
-     - The delay stages and the ECO's tile stages are SLVT
-       (``BUFx4f_ASAP7_75t_SL`` shared, ``BUFx2_ASAP7_75t_SL`` own).
-     - Flat timing of run rel10: worst hop skew 21.0 ps at FF
+     - The delay stages and the ECO's tile stages are SLVT: the kit's
+       hold buffers behind one ``BUFx4f_ASAP7_75t_SL`` per trunk net, and
+       ``BUFx2_ASAP7_75t_SL`` for the smallest step. The ECO's clock step
+       takes the tile stage count that leaves the larger of the SS and FF
+       offsets least.
+     - Flat timing of run rel12: worst hop skew 20.8 ps at FF (run
+       rel11, with the ECO's step judged at SS alone: 49.2 ps)
    * - K4
      - Only the root is common to a home register and a tile flip-flop, so
        5% derates on about 250 ps each side give 39.9 ps of skew even with
@@ -353,8 +357,8 @@ in the last column name the run that made them.
        flat script measures as the mean of early and late. The derates
        enter setup and hold slack, which sign-off and flat timing check at
        SS and FF with reconvergence pessimism removed.
-     - Run rel10: flat setup +26.0 ps at SS and hold +8.5 ps at FF; the
-       top's sign-off setup +49.7 ps and hold +9.0 ps
+     - Run rel12: flat setup +26.0 ps at SS and hold +4.0 ps at FF; the
+       top's sign-off setup +42.5 ps and hold +4.0 ps
    * - K5
      - Hold at FF on the hop into stop 0 comes to -6.2 ps with SLVT data
        under the planned balance, and to -25.3 ps if balanced on routed
@@ -362,17 +366,16 @@ in the last column name the run that made them.
      - serious
      - Hold is repaired in the flow at SS and FF with 10 ps of margin,
        and again on extracted parasitics in the ECO stage.
-     - Run rel10: hold +36.5 ps at FF on ``home_to_stop0`` in flat
-       timing, +8.5 ps at FF over all paths; the top's sign-off hold
-       +9.0 ps
+     - Run rel12: hold +33.2 ps at FF on ``home_to_stop0`` in flat
+       timing, +4.0 ps at FF over all paths; the top's sign-off hold
+       +4.0 ps
    * - K6
      - Power: the top's tree switches about 1.26 pF, 0.70 mW at TT. The
        saving from no dummy loads is under 2% of the clock network.
      - minor
      - No fault. Most of the saving comes from fewer buffers (K12).
-     - Run rel10: ``clock_power_mw`` 0.656 in the tile (release 1.0:
-       0.974) and 1.420 in the top (release 1.0: 1.819; target 1.35,
-       missed)
+     - Run rel12: ``clock_power_mw`` 0.656 in the tile (release 1.0:
+       0.974) and 1.249 in the top (release 1.0: 1.819; target 1.35)
    * - K7
      - With three 0.288 um strap pairs across the spine, M6 has 214 free
        tracks, 109 every-other-track positions for 117 L3 bits, before any
@@ -394,17 +397,18 @@ in the last column name the run that made them.
      - A shared ``BUFx2`` stage driving four taps and 93 um of wire takes
        70 ps with 128 ps of slew at SS.
      - medium
-     - Shared stages are ``BUFx4f_ASAP7_75t_SL``.
-     - The top's sign-off of run rel10: 24 of 1,262 clock pins over 60 ps
-       at TT, all behind one leaf of 158 um (103.1 ps); no pin behind a
-       shared stage among them
+     - A ``BUFx4f_ASAP7_75t_SL`` drives the taps of each trunk net, and
+       the shared delay stages stand in front of it.
+     - The top's sign-off of run rel12: clock slew at most 32.0 ps at
+       TT (run rel10: 24 of 1,262 pins over 60 ps, all behind one leaf of
+       158 um, since split)
    * - K10
      - Half a stage of balance resolution (about 9 ps) is not counted in
        the 40 ps hop budget.
      - minor
      - It is counted in the flat measurement, which takes the arrivals as
        built.
-     - Flat timing of run rel10: worst hop skew 32.7 ps at SS
+     - Flat timing of run rel12: worst hop skew 34.7 ps at SS
    * - K11
      - Routing all of the top's clock nets on M6 and M7 needs a via stack
        to each of 1,220 clock pins, 544 of them in the spine. The tile's
@@ -415,11 +419,10 @@ in the last column name the run that made them.
        overflow on M4 to M7, where the clock nets now run. The tile's rule
        now spaces M4 to M6 and widens M6 only, after a 0.12 um width on M4
        and M5 left 13 spacing markers in run rel3.
-     - Tile sign-off routing of runs rel5 and rel10 passed; the top's
-       global and detailed routing on M4 to M7 in run rel10 had no
-       overflow and 0 router violations, but sign-off's routing check found
-       ten ``Metal_Spacing`` markers on M5 and M6 beside the trunk's wide
-       wires; the top's rule is now wide on M7 only (not yet run in full)
+     - Tile sign-off routing of runs rel5, rel10 and rel12 passed. The
+       top's routing check found ten ``Metal_Spacing`` markers on M5 and
+       M6 beside the trunk's wide wires in run rel10; with the rule wide
+       on M7 only it passed in run rel12
    * - K12
      - An agent-table entry's 96 flip-flops span the whole tile, so each of
        its four leaves covers a quadrant with about 100 to 120 um of wire,
@@ -430,5 +433,5 @@ in the last column name the run that made them.
        entries, so the entries were not clustered. The entry gates pass
        about 3% of cycles in the storm, so their long leaves cost little
        power. The tile's spread is counted in the flat hop skew.
-     - Flat timing of run rel10: each tile's registers spread over
-       30.8 ps at SS, and the worst hop skew is 32.7 ps
+     - Flat timing of run rel12: each tile's registers spread over
+       30.8 ps at SS, and the worst hop skew is 34.7 ps

@@ -86,7 +86,7 @@ insertion. The hand-off Liberty models are written with the clock tree
 propagated and a source latency of 0, so their arcs from ``clk`` and
 ``cfg_clk`` already carry the insertion.
 
-.. list-table:: Mean clock arrival at the top's registers, all modes (release 1.0: run rel2, commit e8055bc; scripted trees: run rel10, commit 247c292)
+.. list-table:: Mean clock arrival at the top's registers, all modes (release 1.0: run rel2, commit e8055bc; release 1.1: run rel12, commit a942e0e)
    :header-rows: 1
 
    * - Clock
@@ -100,28 +100,27 @@ propagated and a source latency of 0, so their arcs from ``clk`` and
      - 356.4 ps
      - 288.4 ps
    * - ``clk``
-     - rel10
-     - 307.4 ps
-     - 234.3 ps
-     - 195.0 ps
+     - release 1.1
+     - 289.8 ps
+     - 214.8 ps
+     - 174.4 ps
    * - ``cfg_clk``
      - release 1.0
      - 61.6 ps
      - 45.1 ps
      - 35.7 ps
    * - ``cfg_clk``
-     - rel10
-     - 64.7 ps
-     - 46.3 ps
-     - 36.1 ps
+     - release 1.1
+     - 64.9 ps
+     - 46.5 ps
+     - 36.2 ps
 
-The port registers of run rel2 stand within 32.4 ps of that mean at SS.
-The edge at the block's ``clk`` pin must therefore lead the slice's own
-register clock by 479.0 ps at SS with release 1.0's views, and by 307.4 ps
-with the scripted trees of run rel10, which are not signed off yet: in rel10, one leaf of 24 L3
-output flip-flops stood 48.3 ps from the mean, over the 44.4 ps that the
-port skew allows. The hand-off views follow the build they come from, so
-the lead is read from the views that are delivered.
+The port registers of run rel2 stand within 32.4 ps of that mean at SS,
+and those of run rel12 within 18.2 ps. The edge at the block's ``clk`` pin
+must therefore lead the slice's own register clock by 289.8 ps at SS with
+release 1.1's views, and by 479.0 ps with release 1.0's. The hand-off
+views follow the build they come from, so the lead is read from the views
+that are delivered.
 
 Port budgets
 ------------

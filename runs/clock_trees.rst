@@ -471,11 +471,27 @@ the Liberty views' mid-point, so they read later tiles than flat timing's
 mean of early and late arrivals does: flat timing put the tiles' flip-flops
 14 ps after the home ring registers at FF and 17 ps before them at SS.
 
+rel12 (commit a942e0e, 8 threads): release 1.1
+----------------------------------------------
+
+``make signoff`` on a clean checkout of a942e0e, from an empty build
+folder, as rel11; 73 minutes, exit 0. SIGNOFF PASS at both levels (tile
+28 checks, top 30), every project check passed, and the views' manifests
+matched. The tile came out as in rel10 and rel11. The ECO's clock step
+put no stage on any tile pin. The top: setup +42.5 ps at SS, hold +4.0 ps
+at FF, 40.56 mW with the tiles, ``clock_power_mw`` 1.249, clock slew
+32.0 ps, port skew 18.2 ps. Flat timing: mean ``clk`` arrival over all
+26,916 core registers 281.1 ps at SS and 189.9 ps at FF, hop skew 34.7 ps
+at SS and 20.8 ps at FF. The record of the release, with its
+before-and-after table, is runs/release_1_1.rst.
+
 What was not run or not met
 ---------------------------
 
-- The clean run of commit faee603 (rel11) is recorded in the next
-  section when it ends.
+- Each target of release 1.1 is met in rel12. The top's clock power
+  target (1.35 mW) was missed by the first design (1.420 mW in rel10,
+  1.481 mW in dev6-top) and met by the second (hold-buffer delay stages,
+  LVT leaves and taps: 1.252 mW in dev7-top, 1.249 mW in rel12).
 - The tile's setup margin is thin: +2.5 ps at SS in sign-off, on
   ``tile_reset`` to ``u_agent_table.write_pointer[0]``, where four hold
   buffers that the ECO placed for the port's -40 ps hold budget sit on the
@@ -484,5 +500,12 @@ What was not run or not met
   parasitics, so their port budgets count from a register chosen without
   wires (12 ps apart in the tile); only the ECO and the stage reports were
   changed.
-- Release 1.1 is not tagged. runs/signoff.csv still holds release 1.0's
-  figures, so the record checks fail until it is renewed (tb/pending).
+- The ECO's clock step reads the FF offsets from early arrivals against
+  the tile views' mid-point, which put the tiles 30 to 37 ps after the home
+  ring registers in dev8-top where flat timing found 14 ps. It chose no
+  stage there, as flat timing would have; a closer estimate has not been
+  written.
+- The balance step aims the top's registers at the tiles' flip-flops at
+  SS on the placement estimate; the corner swing (the tile's tree loses
+  less delay from SS to FF than the top's stages) is left to the ECO's
+  clock step.

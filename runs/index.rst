@@ -538,3 +538,25 @@ for information only. Area is the standard-cell area without taps or fill.
      - n/a
      - n/a
      - clock_trees
+   * - rel12
+     - a942e0e
+     - tile
+     - release 1.1: make signoff from an empty build folder, after ECO; SIGNOFF PASS (28 checks); --release: SIGNOFF PASS (rel12-tile-release)
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2190.1
+     - release_1_1
+   * - rel12
+     - a942e0e
+     - top
+     - release 1.1: make signoff from an empty build folder, after ECO (two rounds, no clock stage); SIGNOFF PASS (30 checks); make checks passed (flat setup +26.0, hold +4.0, hop skew 34.7 / 20.8 ps); --release: SIGNOFF PASS (rel12-top-release)
+     - +42.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 1326.3
+     - release_1_1

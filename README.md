@@ -14,66 +14,60 @@ The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 
 <img src="runs/img/ivh_top_clock.png" alt="Placed top with its clock trunk" width="560">
 
-The placed top after its clock tree (run rel10): tiles 0 to 3 north of the
-spine and 7 to 4 south of it, the home region fenced at the west end, the
-two L3 stages on the spine, the agent-link strips along the die's edges,
-the clock trunk in red and the taps of the top's registers in blue. The
+The placed top after its clock tree (run rel12, release 1.1): tiles 0 to 3
+north of the spine and 7 to 4 south of it, the home region fenced at the
+west end, the two L3 stages on the spine, the agent-link strips along the
+die's edges, the clock trunk and its delay stages' nets in red and the taps'
+nets in blue, each drawn straight from its driver to its loads (drawn by
+flow/clock_segments.tcl and flow/clock_image.py in `make signoff`). The
 routed top of release 1.0 is in runs/img/ivh_top_final.png.
 
-## Release 1.1: scripted clock trees (not signed off yet)
+## Release 1.1: scripted clock trees (signed off)
 
-Both levels now build their clock trees by script (flow/clock_tile.tcl,
-flow/clock_top.tcl, flow/clock_balance.tcl), in place of the stock tree
-builder: in the tile a root drives the 32 clock gates and each gate its
-own leaf buffers, with no dummy load; in the top a trunk along the spine
-reaches the eight tile pins, equally far from the tile clock gate, and the
-top's registers hang on taps delayed to the tiles' flip-flops
-(doc/floorplan.rst, Clock tree). The design was reviewed before it was
-built in full (doc/design_review.rst, K1 to K12). Run rel10 (`make
-signoff` on a clean checkout of commit 247c292, from an empty build
-folder, 8 threads) is the latest full build; records in
-runs/clock_baseline.rst and runs/clock_trees.rst.
+Release 1.1 is commit a942e0e (tag `release-1.1`). Both levels build their
+clock trees by script (flow/clock_tile.tcl, flow/clock_top.tcl,
+flow/clock_balance.tcl) in place of the stock tree builder: in the tile a
+root drives the 32 clock gates and each gate its own leaf buffers, with no
+dummy load; in the top a trunk along the spine reaches the eight tile
+pins, equally far from the tile clock gate, and the top's registers hang
+on LVT taps and leaves, delayed to the tiles' flip-flops by chains of the
+kit's hold buffers (doc/floorplan.rst, Clock tree). The design was
+reviewed before it was built in full (doc/design_review.rst, K1 to K12).
 
-| Target of release 1.1 | Goal | Release 1.0 (run rel2) | Run rel10 (commit 247c292) |
+Every figure in this section is from run rel12: `make signoff` on a clean
+checkout of a942e0e, from an empty build folder, 73 minutes on 8 threads,
+which gave SIGNOFF PASS at both levels, passed every project check (`make
+checks`) and built the hand-off views; `signoff run --release` then passed
+at both levels (record: runs/release_1_1.rst).
+
+| Target of release 1.1 | Goal | Release 1.0 (run rel2) | Release 1.1 (run rel12) |
 |---|---|---|---|
-| Mean `clk` arrival over all 26,916 core registers, flat, SS | at most 360 ps | 486.4 ps | 291.6 ps (FF 198.2 ps) |
-| Tile's own insertion from its clock pin, SS | at most 140 ps | 193.4 ps (flat) | 128.8 ps flat (128.1 to 129.4 by tile; FF 87.4 ps) |
+| Mean `clk` arrival over all 26,916 core registers, flat, SS | at most 360 ps | 486.4 ps | 281.1 ps (FF 189.9 ps) |
+| Tile's own insertion from its clock pin, flat, SS | at most 140 ps | 193.4 ps | 128.4 ps (FF 87.3 ps) |
 | Tile clock power (`clock_power_mw`, TT, storm) | at most 0.68 mW | 0.974 mW | 0.656 mW |
-| Top clock power, own cells | at most 1.35 mW | 1.819 mW | 1.420 mW (missed) |
-| Top power with tiles | at most 41.0 mW | 43.83 mW | 40.71 mW (tile 3.930 mW) |
-| Skew, flat, SS and FF | 100 ps overall, 40 ps a hop | 66.0 / 48.3 ps, hops 31.0 / 28.0 ps | 83.3 / 53.9 ps, hops 32.7 / 21.0 ps |
-| Mean `clk` arrival at the top's own registers, SS | (recorded) | 479.0 ps | 307.4 ps |
+| Top clock power, own cells | at most 1.35 mW | 1.819 mW | 1.249 mW |
+| Top power with tiles, storm | at most 41.0 mW | 43.83 mW | 40.56 mW (tile 3.930 mW) |
+| Skew, flat, SS and FF | 100 ps overall, 40 ps a hop | 66.0 / 48.3 ps, hops 31.0 / 28.0 ps | 39.8 / 45.4 ps, hops 34.7 / 20.8 ps |
+| Mean `clk` arrival at the top's own registers, SS | (recorded) | 479.0 ps | 289.8 ps |
 
-Not signed off. In run rel10 the tile passed every sign-off check but the
-record, which compares with release 1.0's figures in runs/signoff.csv
-(setup +2.5 ps at SS, hold +9.6 ps at FF; SIGNOFF OPEN with the record row
-in tb/pending). The top passed setup (+49.7 ps), hold (+9.0 ps at FF),
-IR, DRC, LVS, power, the bench and the mutants, and every project check
-passed on both levels (`make checks`, flat setup +26.0 ps and hold +8.5 ps
-at FF), but the top failed two checks besides the record:
-- clocks: one leaf buffer drove 24 L3 output flip-flops spread over 158
-  um, which gave them 103.1 ps of clock slew at TT (limit 60 ps) and a
-  port skew of 48.3 ps at SS (limit 44.4 ps);
-- routing: ten `Metal_Spacing` markers on M5 and M6 beside the trunk's
-  0.12 and 0.16 um wires, mostly near the `clk` pin, which the router had
-  not reported.
+Every target is met. Sign-off setup and hold: tile +2.5 ps at SS and
++9.6 ps at FF, top +42.5 ps and +4.0 ps, flat timing +26.0 ps and +4.0 ps
+(release 1.0: +16.0 / +10.0, +27.9 / +1.6, +15.0 / +1.6 ps). Five figures
+got worse, all within their limits, each with its reason in
+runs/release_1_1.rst: the tile's setup margin, the tile's static IR
+(0.34% against 0.18% of VDD, limit 0.6%) and with it the levels' sum on
+VDD_RING at 1.25 times storm (1.76% against 1.67%, limit 3%), the tile's
+worst data slew (307.6 ps against 292.5 ps, limit 320 ps), the worst hop
+skew at SS (34.7 ps against 31.0 ps) and the tile's SLVT share (1.8%
+against 1.1%). runs/clock_trees.rst records how the trees were built and
+the runs rel3 to rel12 that led here.
 
-The top's tree script after rel10 splits leaves beyond 60 um and keeps
-the wide rule on M7 only (commit 4a36970). A build of the top by stages on
-that commit, from its tree stage on rel10's tile (run dev6-top), passed
-the routing check and the port skew (38.9 ps), with setup +13.4 ps, hold
-+5.7 ps at FF, 40.84 mW with the tiles and a mean `clk` arrival of
-307.8 ps at its registers; one clock pin still reaches 61.3 ps of slew at
-TT against 60 ps (tb/pending). The top's clock power target is missed in
-both builds: 1.420 mW in rel10 and 1.481 mW in dev6-top, against 1.35 mW.
-The ECO stage was reworked to reach this point (runs/clock_trees.rst, The
-ECO after rel5). Release 1.0 below stays the signed-off release, and
-release 1.1 is not tagged.
+## Targets and results of release 1.0
 
-## Targets and results
-
-Release 1.0 is commit e8055bc. Every figure below is from run rel2: `make
-signoff` on a clean checkout of that commit, from an empty build folder
+Release 1.0 is commit e8055bc (tag `release-1.0`). Release 1.1 changes
+only the clock trees and the flow around them, and the section above gives
+its figures. Every figure below is from run rel2: `make signoff` on a clean
+checkout of that commit, from an empty build folder
 (165 minutes on 8 threads), which ran both levels from synthesis to GDS,
 both `signoff` runs, the project checks and the hand-off views (record:
 runs/release_1_0.rst). The run table in runs/index.rst gives every run's
@@ -108,14 +102,19 @@ commit.
 
 ## Status
 
-Bombarral-IVH is **signed off** at release 1.0, commit e8055bc: one `make
-signoff` from an empty build folder, on a clean checkout of that commit,
-gave SIGNOFF PASS for the tile and the top, the project checks (`make
-checks`) all passed, and `make views` built every hand-off view with its
-manifest. `signoff run --release` on the same build gave SIGNOFF PASS at
-both levels, with nothing open in the pending list. runs/signoff.csv holds
-the figures of that build, written by runs rel2-tile-record and
-rel2-top-record.
+Bombarral-IVH is **signed off** at release 1.1, commit a942e0e (run
+rel12): one `make signoff` from an empty build folder, on a clean checkout
+of that commit, gave SIGNOFF PASS for the tile (28 checks) and the top (30
+checks), the project checks (`make checks`) all passed, and `make views`
+built every hand-off view with its manifest. `signoff run --release` on the
+same build gave SIGNOFF PASS at both levels, with nothing open in the
+pending list (tb/pending is empty). runs/signoff.csv holds the figures
+written with `--record` on the build of run rel11 (commit faee603, the same
+tile and, at the top, the same flow but for the ECO's clock step), and
+rel12's record check found its figures within 2% of them at both levels.
+
+Release 1.0, commit e8055bc (run rel2), with the stock clock trees, stays
+tagged `release-1.0`; its record is runs/release_1_0.rst.
 
 RTL freeze was declared at commit c49d1ae. Later changes to rtl/ name in
 their commit message the report, review or failing test that calls for them
@@ -151,22 +150,24 @@ Closed:
   final netlists, with a manifest; doc/l3_pin_order.rst is generated from
   the final top DEF and matches it, and doc/integration.rst holds the
   integration notes; static IR at 1.25 times storm power, both levels added,
-  is at most 2.13% (VSS) against 3%.
+  is at most 2.13% (VSS) against 3% in release 1.0 and 2.08% (VSS) in
+  release 1.1;
+- release 1.1's clock trees: every target of the release met in run rel12
+  (section above), with the ECO's clock step judging the tile pins at SS
+  and FF together.
 
 Open:
-- release 1.1 (the scripted clock trees, above) is not signed off: in
-  run rel10 the top failed its clock slew and port skew checks at one leaf
-  and its routing check at ten spacing markers beside the trunk; with the
-  fixes of commit 4a36970 (run dev6-top, by stages) one clock pin still
-  has 61.3 ps of slew against 60 ps, no run from an empty build folder has
-  been made of that commit, and the top's clock power (1.420 mW in rel10)
-  misses its 1.35 mW target; the release 1.0 figures in this
-  section are from the stock trees, with 479 ps of clock insertion at the
-  top's registers at SS;
-- the narrowest figures: top hold +1.6 ps at FF on the L3 stage-1 scan path
-  (`u_l3_pipe.stage1[29]` to `stage1[28]`), and the top's DRC deck, which
-  the tool runs on a sample of 89 of the die's 442 windows;
-- the planned size: about 12,800 placed cells a tile and 10,900 in the top,
+- the narrowest figures of release 1.1: the tile's setup margin, +2.5 ps
+  at SS on `tile_reset` to `u_agent_table.write_pointer[0]`, where four
+  hold buffers for the port's -40 ps hold budget sit on the setup path;
+  the top's hold, +4.0 ps at FF on the L3 stage-1 scan path
+  (`u_l3_pipe.stage1[151]` to `stage1[179]`); the tile's worst data slew,
+  307.6 ps against 320 ps; and the top's DRC deck, which the tool runs on
+  a sample of 89 of the die's 442 windows;
+- the flow's clock tree and routing stages read the SDC before their
+  parasitics, so their port budgets count from a register chosen without
+  wires; only the ECO and the stage reports read the parasitics first;
+- the planned size: about 12,600 placed cells a tile and 10,200 in the top,
   against 21,000 and 14,000; the function was left as it is.
 
 ## Using the repository
@@ -185,7 +186,7 @@ the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make place` | both levels floorplanned and placed, with the tile's abstract views for the top |
 | `make final-tile final-top` | each level through its clock tree, routing, fill, GDS and SPEF (`DRT_END_ITER=N` caps detailed routing) |
 | `make eco-tile eco-top` | the ECO stage on a level's final database: repair on its extracted parasitics (at the top also the tile clock stages), routing of the changed nets, final files again |
-| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the project checks and the hand-off views; from an empty build folder on 8 threads, 165 minutes in run rel2 and 100 minutes in run rel10 |
+| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the project checks and the hand-off views; from an empty build folder on 8 threads, 165 minutes in run rel2 and 73 minutes in run rel12 |
 | `make views` | the hand-off views of both levels under build/views with a manifest, and the L3 pin order compared with doc/l3_pin_order.rst |
 | `make checks` | the project's own checks (doc/checks.rst) on the final stage, or an earlier one with `CHECK_STAGE=3_place` |
 | `make check-upf` | the power intent of both levels read into OpenROAD and matched to the netlists |
