@@ -26,11 +26,12 @@ foreach lib [list {*}$logic_libs $flop_lib {*}$wrapper_libs] {
 
 # RTL
 # The hardened tile is read for its ports alone and kept as a black box.
+# Assertions are for simulation, so their checkers are not built.
 if {[info exists ::env(SYNTH_BLACKBOX)]} {
-  read_slang --threads $::env(THREADS) {*}$::env(SYNTH_BLACKBOX_RTL) --top $::env(SYNTH_BLACKBOX)
+  read_slang --threads $::env(THREADS) --ignore-assertions {*}$::env(SYNTH_BLACKBOX_RTL) --top $::env(SYNTH_BLACKBOX)
   blackbox $::env(SYNTH_BLACKBOX)
 }
-read_slang --threads $::env(THREADS) {*}$::env(SYNTH_RTL) --top $top
+read_slang --threads $::env(THREADS) --ignore-assertions {*}$::env(SYNTH_RTL) --top $top
 hierarchy -check -top $top
 
 # The clamp enables are one register for each tile, all alike, and are

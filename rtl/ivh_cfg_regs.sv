@@ -118,22 +118,22 @@ module ivh_cfg_regs
   end
 
   // ACCESS
+  // rst_n holds the clk side of the handshake instead of clearing it. A
+  // cleared acknowledge could already be in the cfg_clk synchronizer, which
+  // would then capture read_data while the repeated access reloads it. In
+  // reset the acknowledge can only fall, and a pending access waits.
   ivh_sync2 u_sync_request (
     .clk     (clk),
-    .reset   (reset),
+    .reset   (1'b0),
     .async_in(request),
     .sync_out(request_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      request_seen <= 1'b0;
-    end else begin
-      request_seen <= request_sync;
-    end
+    request_seen <= request_sync & (request_seen | ~reset);
   end
 
-  assign access = request_sync & ~request_seen;
+  assign access = request_sync & ~request_seen & ~reset;
   assign write_strobe = access & hold_write;
 
   // READ
@@ -191,6 +191,48 @@ module ivh_cfg_regs
       ack_timeout <= (ack_timeout & ~ack_timeout_clear) | ack_timeout_event;
       ingress_error <= (ingress_error & ~ingress_error_clear) | reserved_event;
     end
+  end
+
+  // CROSSING CHECKS
+  // Simulation only. read_data must not change within a cfg_clk cycle of the
+  // edge that captures it, and the held request fields must not change
+  // within a clk cycle of the access that reads them. Two-state simulation
+  // shows neither race at the ports.
+  int unsigned access_count = 0;
+  int unsigned access_count_seen = 0;
+  int unsigned start_count = 0;
+  int unsigned start_count_seen = 0;
+  logic        captured = 1'b0;
+  logic        accessed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      access_count <= access_count + 1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (start) begin
+      start_count <= start_count + 1;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (ack_seen | captured) begin
+      assert (access_count == access_count_seen)
+        else $error("read_data reloaded within a cfg_clk cycle of its capture");
+    end
+    access_count_seen <= access_count;
+    captured <= ack_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access | accessed) begin
+      assert (start_count == start_count_seen)
+        else $error("held request fields changed within a clk cycle of their access");
+    end
+    start_count_seen <= start_count;
+    accessed <= access;
   end
 
 endmodule

@@ -2290,6 +2290,37 @@ module ivh_tb;
     cr_mode = READY_ALWAYS;
     drain();
     final_checks();
+
+    // core reset against a register read, at every offset from the edge that takes it
+    phase = "rst_n against a read";
+    for (int trial = 0; trial < 68; trial++) begin
+      logic [31:0] v;
+      longint a0;
+      longint a1;
+      bit done;
+      set_enables(8'h7F);
+      done = 1'b0;
+      fork
+        begin
+          reg_read(REG_AGENT_ENABLE, v, a0, a1);
+          done = 1'b1;
+        end
+      join_none
+      wait (cfg_req === 1'b1);
+      @(posedge cfg_clk);
+      repeat (trial % 17) @(posedge clk);
+      #(0.13 + 0.17 * (trial / 17));
+      rst_n = 1'b0;
+      repeat (4 + trial % 9) @(posedge clk);
+      #0.29;
+      rst_n = 1'b1;
+      while (!done) tick();
+      if (v !== 32'hFF && v !== 32'h7F) fail($sformatf("AGENT_ENABLE read %08h across rst_n", v));
+      wait_ring_on();
+      expect_reg(REG_AGENT_ENABLE, 32'hFF, "AGENT_ENABLE after rst_n against a read");
+      tick(20);
+    end
+    final_checks();
   endtask
 
   task automatic agents_wrap();
