@@ -105,9 +105,9 @@ $(TOP_DIR)/6_0_eco.odb:
 
 # SIGN-OFF
 # Both levels from their sources to GDS, each with its ECO stage, the top on
-# the routed tile's views, then both sign-off runs, the project checks and
-# the hand-off views. Every step runs even when an earlier judgement fails,
-# and the target fails then.
+# the routed tile's views, then both sign-off runs, the storm IR check on
+# their results, the project checks and the hand-off views. Every step runs
+# even when an earlier judgement fails, and the target fails then.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-tile
@@ -119,6 +119,7 @@ signoff:
 	$(MAKE) $(TOP_DIR)/reports/clock_floorplan.png || status=1; \
 	signoff run signoff/ivh_tile.toml || status=1; \
 	signoff run signoff/ivh_top.toml || status=1; \
+	$(MAKE) check-storm-ir || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

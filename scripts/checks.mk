@@ -84,6 +84,24 @@ check-targets: $(CHECK_TILE_DB) $(CHECK_TOP_DB)
 	$(call check_log,$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) \
 	  --top-database $(CHECK_TOP_DB),targets)
 
+# STORM IR
+# Read from both levels' sign-off results of this build, so make signoff runs
+# it after the two sign-off runs: the storm workload behind their power and
+# IR, and the static drop of both levels added at 1.25 times storm power.
+SIGNOFF_TILE_RUN := $(BUILD)/signoff/ivh_tile
+SIGNOFF_TOP_RUN := $(BUILD)/signoff/ivh_top
+STORM_DIR := $(BUILD)/checks/storm
+
+.PHONY: check-storm-ir
+check-storm-ir:
+	mkdir -p $(STORM_DIR)
+	status=0; \
+	$(CHECK_PYTHON) scripts/storm_activity.py $(SIGNOFF_TILE_RUN) $(SIGNOFF_TOP_RUN) 2>&1 \
+	  | tee $(STORM_DIR)/storm_activity.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(CHECK_PYTHON) scripts/ir_storm_scaled.py --tile $(SIGNOFF_TILE_RUN) --top $(SIGNOFF_TOP_RUN) 2>&1 \
+	  | tee $(STORM_DIR)/ir_storm_scaled.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
 # SEEN TO FAIL
 # Each check must reject its bad input with exit status 1.
 CHECK_BAD_DIR := $(BUILD)/checks/bad
@@ -115,6 +133,12 @@ checks-bad: check-upf-bad $(CHECK_NETLISTS) $(FLAT_PARASITIC_FILES) $(CHECK_TILE
 	  --database $(CHECK_TOP_DB) --max-distance-um 0.1; test $$? -eq 1
 	$(OPENROAD_PY) scripts/check_targets.py --tile-database $(CHECK_TILE_DB) --top-database $(CHECK_TOP_DB) \
 	  --slvt-max-pct 0.1; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/storm_activity.py $(SIGNOFF_TILE_RUN) $(SIGNOFF_TOP_RUN) --min-l3-toggle 0.6 \
+	  > $(CHECK_BAD_DIR)/storm_activity.txt; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/ir_storm_scaled.py --tile $(SIGNOFF_TILE_RUN) --top $(SIGNOFF_TOP_RUN) --limit-pct 1.0 \
+	  > $(CHECK_BAD_DIR)/ir_storm_scaled.txt; test $$? -eq 1
+	$(CHECK_PYTHON) scripts/ir_storm_scaled.py --tile $(SIGNOFF_TOP_RUN) --top $(SIGNOFF_TILE_RUN) \
+	  > $(CHECK_BAD_DIR)/ir_storm_swapped.txt; test $$? -eq 2
 
 # POWER INTENT
 # read_upf stores the UPF without matching it to the netlist, so

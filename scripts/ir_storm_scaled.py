@@ -1,6 +1,6 @@
 """Static IR drop of both levels at 1.25 times storm power, from the sign-off runs' IR results.
 
-Usage: scripts/ir_storm_scaled.py [--tile RUN] [--top RUN] [--scale 1.25] [--limit-pct 3.0]
+Usage: scripts/ir_storm_scaled.py --tile RUN --top RUN [--scale 1.25] [--limit-pct 3.0]
        [--tile-share-pct 0.6] [--top-share-pct 1.8]
 
 RUN is the --out folder of a whole sign-off run (or one with --only power,ir)
@@ -90,8 +90,8 @@ def level(run):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--tile", default="/var/cache/ivh-runs/tile4")
-    parser.add_argument("--top", default="/var/cache/ivh-runs/top1")
+    parser.add_argument("--tile", required=True)
+    parser.add_argument("--top", required=True)
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit-pct", type=float, default=3.0)
     parser.add_argument("--tile-share-pct", type=float, default=0.6)
