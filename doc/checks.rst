@@ -64,6 +64,14 @@ Every script also takes its files as arguments.
        tile output into the top behind a clamp of the isolation strategy
      - ``upf_top_clamps_rtl``, ``upf_top_clamps_covered``
 
+``make check-storm-ir`` reads the sign-off results of both levels in
+build/signoff/ instead of a stage, so ``make signoff`` runs it after the two
+sign-off runs. It runs storm_activity.py, which shows from the annotated
+activity that each level's power and IR come from the storm workload, and
+ir_storm_scaled.py, which adds the two levels' static drops at 1.25 times
+storm power against 3% (Bombarral-IVH integration, section Static IR drop).
+It fails when either fails, and keeps their output in build/checks/storm/.
+
 ``make checks-bad`` runs every check on its bad inputs and fails unless each
 one rejects them. For flat timing it also asks for the expected MISS lines.
 

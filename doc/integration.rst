@@ -381,7 +381,7 @@ section Power. The registers that the power rules use are:
      - [7:0] one enable a stop
    * - 0x0C
      - ``POWER_STATUS``
-     - 0
+     - 0x40 (bit 4 follows the rail)
      - [1:0] state (0 OFF, 1 WAKING, 2 ON, 3 DRAINING), [4] rail good
        (synchronized), [5] clamps open, [6] tile reset
 
@@ -396,7 +396,9 @@ defined until then.
 Power-up
    #. VDD comes into range with ``clk`` and ``cfg_clk`` running, and
       ``rst_n`` and ``cfg_rst_n`` asserted (see Resets).
-   #. ``rst_n`` is released. The state is OFF. The clamps are closed, the
+   #. ``rst_n`` is released, no earlier than the fourth ``cfg_clk`` edge
+      after ``cfg_rst_n`` fell, so that the register port's handshake is
+      reset first. The state is OFF. The clamps are closed, the
       tiles are in reset with their clock stopped, and the home node
       acknowledges invalidations itself and completes syncs at once.
    #. VDD_RING comes into range, and then ``ring_power_good`` rises. With
@@ -448,10 +450,12 @@ Resets
    domain: numbering restarts at 0, the state goes to OFF and the tiles are
    held in reset. Invalidations and syncs accepted before it are dropped
    without completion. The L3 bus has no reset and is not touched. A
-   register access waits until the ``clk`` domain is out of reset.
+   register access is carried out once, before the reset or after it on the
+   reset values (Bombarral-IVH interface, section Resets).
 
    ``cfg_rst_n`` is asynchronous and active low, and passes two ``cfg_clk``
-   stages. It resets only the register port handshake. No register, power
+   stages. It must be held low for at least 2 ``cfg_clk`` cycles. It resets
+   only the register port handshake. No register, power
    state or traffic changes, and an access cut by it is carried out once or
    not at all.
 
@@ -688,7 +692,9 @@ cell sees over both levels. An always-on cell sees the top's VDD drop alone.
 A ring cell sees the top's drop at its tile's worst pins plus the tile's own
 worst drop, and the VSS row takes the larger of that sum and the top's own
 worst VSS drop. The script exits with 1 when a figure is over 3% and with 2
-when a run or one of its files cannot be read.
+when a run or one of its files cannot be read. ``make signoff`` runs both
+scripts on the two sign-off runs of its own build (``make check-storm-ir``)
+and fails when either fails.
 
 .. list-table:: Static IR drop, worst, as a share of the supply (run rel2, commit e8055bc)
    :header-rows: 1

@@ -223,8 +223,10 @@ Acknowledge
    the stop is in reset.
 
 Acknowledge timeout
-   When the oldest delivered invalidation at a stop has waited 1024 cycles
-   without an acknowledge, ``ACK_TIMEOUT[s]`` is set. The invalidation stays
+   An invalidation becomes the oldest delivered one at a stop at its link
+   transfer, or at the retire of the one before it. An acknowledge sampled
+   within 1023 edges of that edge is in time. If none is sampled by the
+   1024th edge, ``ACK_TIMEOUT[s]`` is set. The invalidation stays
    outstanding.
 
 Match flag
@@ -233,8 +235,10 @@ Match flag
    when B was entered there. In port terms: the flag must be 1 if A's
    acknowledge had not been sampled when B's link transfer happened; it must
    be 0 if A's acknowledge was sampled at an edge before the edge of B's
-   ingress transfer; between those two, either value is correct. Both A and
-   B are delivered, in order. A match never stalls the ring.
+   ingress transfer; between those two, either value is correct. An A
+   cleared from the table by the agent enable, a tile reset or ``rst_n``
+   counts as acknowledged at the edge it was cleared. Both A and B are
+   delivered, in order. A match never stalls the ring.
 
 Sync and completion
    A sync completes when every invalidation numbered at or before its stamp
@@ -246,10 +250,13 @@ Sync and completion
 
 Sequence order
    Number a is at or before number b when the 16-bit difference b - a,
-   read as a signed number, is zero or positive. The home node stops taking
-   invalidations while the oldest waiting sync's stamp lies 16384 numbers
-   behind the next number, so every compared pair lies within half the range
-   and the order is never ambiguous.
+   read as a signed number, is zero or positive. The waiting sync is the
+   oldest one whose token has not come home, queued or on the ring. A
+   completion waiting on the port does not count. Numbering pauses while
+   the next number lies 16384 past that sync's stamp. The two-entry ingress
+   skid then takes two more invalidations before ``ingress_ready`` falls,
+   so at most 16385 are accepted after the sync. Every compared pair lies
+   within half the range, and the order is never ambiguous.
 
 Figures the testbench measures
 ------------------------------
@@ -286,7 +293,8 @@ holds them until ``cfg_ack`` is high. ``cfg_rdata`` is valid while
 the port lowers ``cfg_ack`` in a later cycle. A new request may be raised
 once ``cfg_ack`` is low. Every access is carried out once in the ``clk``
 domain before ``cfg_ack`` rises. A read of an address not listed returns 0,
-and a write to it has no effect.
+and a write to it has no effect. Bits outside a register's listed fields
+read 0, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +322,7 @@ and a write to it has no effect.
    * - 0x0C
      - ``POWER_STATUS``
      - RO
-     - 0
+     - 0x40 (bit 4 follows the rail)
      - [1:0] state (0 OFF, 1 WAKING, 2 ON, 3 DRAINING), [4] rail good
        (synchronized), [5] clamps open, [6] tile reset
    * - 0x10
@@ -353,7 +361,8 @@ The access timing below holds with both clocks at their rated frequencies and
 the ``clk`` domain out of reset. The port takes a request at the first
 ``cfg_clk`` edge that samples ``cfg_req`` high and ``cfg_ack`` low, but no
 earlier than the fourth edge after the one at which the previous ``cfg_ack``
-was first sampled high. Counted from the edge R that takes the request:
+was first sampled high, and after ``cfg_rst_n`` no earlier than the edge
+given under Resets. Counted from the edge R that takes the request:
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +406,9 @@ state moves as follows.
    * - OFF
      - open
      - acknowledged by the home node, not delivered
-     - completed in order, at once
+     - completed in order, at once. One transferred at edge E, with no
+       older sync waiting and ``completion_ready`` high, is sampled on
+       ``completion_valid`` at edge E + 3.
      - closed, asserted, stopped
    * - WAKING
      - held (``ingress_ready`` low)
@@ -482,17 +493,27 @@ while the logic behind it is in reset: ``ingress_ready``,
    dropped without completion. Every agent must discard its queued
    invalidations and pending acknowledges while ``rst_n`` is low, and must
    send no acknowledge for them after it rises. The L3 bus is not touched. A
-   register access waits until the ``clk`` domain is out of reset, and is
-   then carried out on the reset values. An access that was carried out just
-   before ``rst_n`` but not yet acknowledged is carried out again after it,
-   on the reset values. After ``rst_n`` rises the ring
-   powers up as from OFF, and ``ingress_ready`` rises at the end of WAKING.
+   register access not yet carried out when the ``clk`` domain enters reset
+   waits. It is carried out on the reset values at the first ``clk`` edge
+   after the domain leaves reset, or later as the access timing gives. An
+   access carried out up to the edge at which the domain enters reset is not
+   repeated. Its ``cfg_ack`` follows as usual, during the reset or after it,
+   and a read returns the value from before the reset. After ``rst_n`` rises
+   the ring powers up as from OFF, and ``ingress_ready`` rises at the end of
+   WAKING.
 
 ``cfg_rst_n``
-   Asynchronous input, synchronized in two ``cfg_clk`` stages. It resets
-   only the register port's handshake. No register, no power state and no
-   traffic changes. An access cut by it is either carried out once or not at
-   all. A request raised after it rises is served normally.
+   Asynchronous input, synchronized in two ``cfg_clk`` stages. It must be at
+   least 2 ``cfg_clk`` cycles low, so that one edge samples it cleanly. It
+   resets only the register port's handshake. No register, no power state
+   and no traffic changes. An access cut by it is either carried out once or
+   not at all. No request is taken before the fifth ``cfg_clk`` edge after
+   it rises, or the sixth when the synchronizer resolves late. From then on
+   the access timing holds. At power-up, ``rst_n`` must rise no earlier than
+   the fourth ``cfg_clk`` edge after ``cfg_rst_n`` falls, so that the
+   handshake is reset before the ``clk`` domain leaves reset. Otherwise the
+   handshake keeps its power-up state, which can carry out an access of its
+   own once ``rst_n`` has ended.
 
 ``tile_reset``
    Internal, from the power controller: asserted while the ``clk`` domain
@@ -531,8 +552,10 @@ Requests that meet
    * - A released token and traffic on a full ring
      - The token gets priority from the first cycle of its stop's window in
        which it is releasable, and keeps it until it enters the ring at the
-       next load of the stop register. It re-enters within 112 cycles in
-       which the downstream stop is ready. It never waits for table room.
+       next load of the stop register. It also enters at the next load of
+       the stop register, in or out of its window, whenever the stop's skid
+       entry will be empty. It re-enters within 112 cycles in which the
+       downstream stop is ready. It never waits for table room.
 
 Priority windows
    A stop's window lasts 16 cycles. The stops own their windows in turn,

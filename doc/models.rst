@@ -241,10 +241,10 @@ into the interface.
   which the token is releasable, also when that is not the first cycle of
   the window.
 - The re-entry bound counts cycles in which the downstream stop is ready.
-  A releasable token re-enters at the first such cycle once its window has
-  started, so at most 7 x 16 = 112 such cycles pass. In plain cycles there
-  is no bound while a downstream stop is held up by its own agent, because
-  nothing on the ring moves then. The row "A released token and traffic on
+  A releasable token re-enters at the latest at the first such cycle once
+  its window has started, so at most 7 x 16 = 112 such cycles pass. In
+  plain cycles there is no bound while a downstream stop is held up by its
+  own agent, because nothing on the ring moves then. The row "A released token and traffic on
   a full ring" should say so instead of "whatever the acknowledge pattern".
 - "Outstanding" in the sequence order rule means the span from the oldest
   number or stamp still in use (queued syncs and the token in flight

@@ -99,7 +99,8 @@ registers of every ring hop (see Budgets). The design has no divided clock.
      - every control flip-flop of the eight tiles
 
 Every control flip-flop has a synchronous reset, because no ASAP7 scan
-flip-flop has an asynchronous one. Assertion and release both pass the two
+flip-flop has an asynchronous one. The rail status synchronizer and the
+register port's handshake are the exceptions (see Register port). Assertion and release both pass the two
 synchronizer stages. Wide data registers (flit data, table entries, held
 register port fields) have no reset, and their valid bits do. The 544
 crossing-bus flip-flops have no reset at all, so no reset disturbs the L3
@@ -604,11 +605,19 @@ synchronizer and are timed with a maximum delay.
 level low. The acknowledge synchronizer on the ``cfg_clk`` side has no reset,
 so an acknowledge raised for a request cut by the reset is still seen, and a
 new request waits for two quiet cycles so that such an acknowledge is never
-taken for it. A cut access is carried out once or not at all. A reset of
-``clk`` alone holds the request synchronizer and the acknowledge low until the
-``clk`` domain is out of reset. The request level is still high then, so the
-access is carried out on the reset values, again if it had been carried out
-just before the reset and not yet acknowledged.
+taken for it. A cut access is carried out once or not at all.
+
+A reset of ``clk`` alone holds the handshake and does not clear it. An
+acknowledge cleared in reset could already be in the ``cfg_clk``
+synchronizer, which would then capture the read data while a repeated access
+reloads it. The request synchronizer therefore has no reset, and in reset the
+acknowledge can only fall, after the request level has fallen. An access
+already carried out is acknowledged with the data it read. One not yet
+carried out waits until the ``clk`` domain is out of reset and is then
+carried out on the reset values. Two simulation assertions in the register
+port check that the read data never changes within a ``cfg_clk`` cycle of its
+capture and that the held fields never change within a ``clk`` cycle of
+their access.
 
 L3 crossing bus
 ---------------
