@@ -62,7 +62,6 @@ module ivh_cfg_regs
   // for the new request, whatever the clock ratio or the state of rst_n.
   ivh_sync2 u_sync_ack (
     .clk     (cfg_clk),
-    .reset   (1'b0),
     .async_in(request_seen),
     .sync_out(ack_sync)
   );
@@ -124,7 +123,6 @@ module ivh_cfg_regs
   // reset the acknowledge can only fall, and a pending access waits.
   ivh_sync2 u_sync_request (
     .clk     (clk),
-    .reset   (1'b0),
     .async_in(request),
     .sync_out(request_sync)
   );

@@ -37,7 +37,6 @@ module ivh_power_ctrl
   // rises and ingress_ready stays low into WAKING.
   ivh_sync2 u_sync_rail (
     .clk     (clk),
-    .reset   (1'b0),
     .async_in(ring_power_good),
     .sync_out(rail_good)
   );

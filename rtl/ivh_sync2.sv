@@ -1,9 +1,6 @@
 // Two-stage synchronizer for a level from another clock domain.
-module ivh_sync2 #(
-  parameter logic RESET_VALUE = 1'b0
-) (
+module ivh_sync2 (
   input  logic clk,
-  input  logic reset,         // synchronous, active high
   input  logic async_in,
   output logic sync_out
 );
@@ -12,13 +9,8 @@ module ivh_sync2 #(
   logic stage2;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stage1 <= RESET_VALUE;
-      stage2 <= RESET_VALUE;
-    end else begin
-      stage1 <= async_in;
-      stage2 <= stage1;
-    end
+    stage1 <= async_in;
+    stage2 <= stage1;
   end
 
   assign sync_out = stage2;
