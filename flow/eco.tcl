@@ -44,7 +44,17 @@ foreach inst [$block getInsts] {
     break
   }
 }
+# ROUTING LAYERS
+# The router of an ECO session does not keep the width table's 0.072 um
+# spacing to the top trunk's 0.16 um wires on M7. In run rel14 it put
+# net2242 0.032 um from clknet_clkroot_drive2261, which it did not report
+# and sign-off's routing check did. The nets that the ECO routes again
+# therefore stay below ECO_TOP_LAYER where it is set, and every other net
+# keeps its wires.
 set top_layer $::env(TOP_ROUTING_LAYER)
+if {[info exists ::env(ECO_TOP_LAYER)]} {
+  set top_layer $::env(ECO_TOP_LAYER)
+}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 report_worst_slack -max
