@@ -100,10 +100,10 @@ eco-tile: $(TILE_DIR)/6_0_eco.odb
 eco-top: $(TOP_DIR)/6_0_eco.odb
 $(TILE_DIR)/6_0_eco.odb:
 	$(call eco_stage,$(TILE_SDC),M6)
-# The top's ECO routes its nets on M6 and below, away from the trunk's wide
-# M7 wires (flow/eco.tcl).
+# The top's ECO guides its nets below M7, away from the trunk's wide wires
+# (flow/eco.tcl).
 $(TOP_DIR)/6_0_eco.odb:
-	$(call eco_stage,$(TOP_SDC),M7,$(TOP_MACROS) ECO_TOP_LAYER=M6,--lef $(TILE_VIEWS)/ivh_tile.lef --gds $(TILE_DIR)/6_final.gds)
+	$(call eco_stage,$(TOP_SDC),M7,$(TOP_MACROS) ECO_AVOID_LAYER=M7,--lef $(TILE_VIEWS)/ivh_tile.lef --gds $(TILE_DIR)/6_final.gds)
 
 # SIGN-OFF
 # Both levels from their sources to GDS, each with its ECO stage, the top on

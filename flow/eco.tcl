@@ -44,18 +44,19 @@ foreach inst [$block getInsts] {
     break
   }
 }
-# ROUTING LAYERS
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
 # The router of an ECO session does not keep the width table's 0.072 um
 # spacing to the top trunk's 0.16 um wires on M7. In run rel14 it put
 # net2242 0.032 um from clknet_clkroot_drive2261, which it did not report
-# and sign-off's routing check did. The nets that the ECO routes again
-# therefore stay below ECO_TOP_LAYER where it is set, and every other net
-# keeps its wires.
-set top_layer $::env(TOP_ROUTING_LAYER)
-if {[info exists ::env(ECO_TOP_LAYER)]} {
-  set top_layer $::env(ECO_TOP_LAYER)
+# and sign-off's routing check did. The global router therefore gets no
+# room on ECO_AVOID_LAYER where it is set, so the nets that the ECO routes
+# again are guided below it. The routing range stays, because the nets
+# that keep their wires have guides there (DRT-0155 otherwise).
+if {[info exists ::env(ECO_AVOID_LAYER)]} {
+  set_global_routing_layer_adjustment $::env(ECO_AVOID_LAYER) 1.0
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 report_worst_slack -max
 report_worst_slack -min
