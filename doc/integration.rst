@@ -696,7 +696,7 @@ when a run or one of its files cannot be read. ``make signoff`` runs both
 scripts on the two sign-off runs of its own build (``make check-storm-ir``)
 and fails when either fails.
 
-.. list-table:: Static IR drop, worst, as a share of the supply (run rel2, commit e8055bc)
+.. list-table:: Static IR drop, worst, as a share of the supply (run rel15, commit 897b3d4, make check-storm-ir)
    :header-rows: 1
 
    * - Level
@@ -707,63 +707,63 @@ and fails when either fails.
      - Worst at
    * - Tile
      - VDD_RING (tile VDD pins)
-     - 0.180%
-     - 0.225%
+     - 0.341%
+     - 0.426%
      - 0.6% at storm
-     - a stop clock buffer
+     - ``clkroot``, the tile's clock root buffer
    * - Tile
      - VSS
-     - 0.204%
-     - 0.254%
+     - 0.334%
+     - 0.418%
      - 0.6% at storm
-     - a skid clock buffer
+     - ``clkroot``
    * - Top
      - VDD
-     - 1.246%
-     - 1.557%
+     - 1.217%
+     - 1.521%
      - 1.8% at storm
      - ``output942``, the port buffer of ``agent3_inv_data[50]`` in the north
        strip (284.3, 123.4 um)
    * - Top
      - VDD_RING
-     - 1.152%
-     - 1.441%
+     - 1.068%
+     - 1.334%
      - 1.8% at storm
      - the pins of ``u_tile_4``
    * - Top
      - VSS
-     - 1.706%
-     - 2.133%
+     - 1.660%
+     - 2.074%
      - 1.8% at storm
      - ``output845``, the port buffer of ``agent2_inv_data[50]`` in the north
        strip (209.2, 123.7 um)
    * - Added
      - VDD
-     - 1.246%
-     - 1.557%
+     - 1.217%
+     - 1.521%
      - 3% at 1.25 x storm
      - always-on cells only
    * - Added
      - VDD_RING
-     - 1.333%
-     - 1.666%
+     - 1.409%
+     - 1.761%
      - 3% at 1.25 x storm
      - tile 4's pins plus the tile's own worst
    * - Added
      - VSS
-     - 1.706%
-     - 2.133%
+     - 1.660%
+     - 2.074%
      - 3% at 1.25 x storm
      - always-on; the top's and the tile's worst VSS added wherever they are
-       give 2.387%
+       give 2.492%
 
 The figures at 1.25 times storm power are the sign-off runs' storm figures
-multiplied by 1.25, with the supply at 0.7 V. In run rel2 the storm run
+multiplied by 1.25, with the supply at 0.7 V. In run rel15 the storm run
 had the match flag up on 98.5% to 98.7% of cycles at each stop and on at
-least 98.0% of each stop's link-valid time, every hop
-carried a flit in 2,063 cycles for 2,062 invalidations, ``l3_in_data``
-toggled 0.499 times a bit a cycle, and 100% of the 33,041 pins were
-annotated (scripts/storm_activity.py).
+least 98.0% of each stop's link-valid time, every hop carried a flit in
+2,063 cycles for 2,062 invalidations, ``l3_in_data`` toggled 0.499 times a
+bit a cycle, and 100% of the top's 32,130 pins and the tile's 47,259 pins
+were annotated (scripts/storm_activity.py).
 
 Scan
 ----

@@ -560,3 +560,80 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - 1326.3
      - release_1_1
+   * - rel13
+     - ffaf690
+     - tile
+     - make signoff from an empty build folder, after ECO; SIGNOFF PASS (28 checks); coverage listed the dead reset branch of ivh_sync2
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2190.1
+     - register_port_reset
+   * - rel13
+     - ffaf690
+     - top
+     - make signoff from an empty build folder, register port held in reset, after ECO (two rounds); SIGNOFF PASS (30 checks); check-storm-ir and make checks passed (flat setup +26.0, hold +6.1)
+     - +42.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 1338.5
+     - register_port_reset
+   * - rel14
+     - acaf1a7
+     - tile
+     - make signoff from an empty build folder, after ECO; SIGNOFF PASS (28 checks)
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2190.1
+     - register_port_reset
+   * - rel14
+     - acaf1a7
+     - top
+     - make signoff from an empty build folder, after ECO (two rounds); SIGNOFF FAIL on routing alone: one Metal_Spacing marker on M7 beside the trunk's wide wire
+     - +46.0
+     - 0
+     - +9.4
+     - 0
+     - 1 (routing)
+     - 1337.9
+     - register_port_reset
+   * - dev15
+     - 897b3d4
+     - top
+     - the ECO again on rel14's routed top with no global routing room on M7 (two rounds); sign-off --only routing, slack: passed
+     - +46.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - n/a
+     - register_port_reset
+   * - rel15
+     - 897b3d4
+     - tile
+     - make signoff from an empty build folder, after ECO; SIGNOFF PASS (28 checks)
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2190.1
+     - register_port_reset
+   * - rel15
+     - 897b3d4
+     - top
+     - make signoff from an empty build folder, after ECO (two rounds, no global routing room on M7); SIGNOFF PASS (30 checks); check-storm-ir passed (1.25 x storm, added: 1.52 / 1.76 / 2.07%); make checks passed (flat setup +26.0, hold +9.4, hop skew 36.8 / 20.5 ps)
+     - +46.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1337.9
+     - register_port_reset

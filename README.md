@@ -14,13 +14,49 @@ The design is built in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C), with no macros.
 
 <img src="runs/img/ivh_top_clock.png" alt="Placed top with its clock trunk" width="560">
 
-The placed top after its clock tree (run rel12, release 1.1): tiles 0 to 3
+The placed top after its clock tree (run rel15, commit 897b3d4): tiles 0 to 3
 north of the spine and 7 to 4 south of it, the home region fenced at the
 west end, the two L3 stages on the spine, the agent-link strips along the
 die's edges, the clock trunk and its delay stages' nets in red and the taps'
 nets in blue, each drawn straight from its driver to its loads (drawn by
 flow/clock_segments.tcl and flow/clock_image.py in `make signoff`). The
 routed top of release 1.0 is in runs/img/ivh_top_final.png.
+
+## Register port held in reset (signed off, run rel15)
+
+The design at commit 897b3d4 is signed off by run rel15: `make signoff` on
+a clean checkout of that commit, from an empty build folder, with an empty
+home folder, 68 minutes on 8 threads, which exited 0. Both levels gave SIGNOFF PASS (28 and 30 checks), the
+storm IR check and every project check passed, and `make views` built the
+hand-off views. Since release 1.1, three things changed (record:
+runs/register_port_reset.rst):
+- The core reset holds the register port's handshake instead of clearing
+  it. An access not carried out when the `clk` domain enters reset is
+  carried out on the reset values after it, and one carried out before is
+  never repeated (Bombarral-IVH interface, section Resets). In releases 1.0
+  and 1.1 an acknowledge raised just before `rst_n` could be captured on
+  the `cfg_clk` side while a repeated access reloaded the read data. Two
+  simulation assertions in the register port now fail the bench on such a
+  race.
+- `make signoff` judges static IR at 1.25 times storm power with both
+  levels added, and the storm workload behind it, on its own two sign-off
+  runs (`make check-storm-ir`).
+- The top's ECO gives the global router no room on M7, so that its nets
+  stay clear of the trunk's wide wires, beside which the router had placed
+  a wire at 0.032 um in run rel14.
+
+| Figure | Release 1.1 (run rel12) | Run rel15 (commit 897b3d4) |
+|---|---|---|
+| Tile setup SS / hold FF | +2.5 / +9.6 ps | +2.5 / +9.6 ps (same tile) |
+| Top setup SS / hold FF | +42.5 / +4.0 ps | +46.2 / +9.4 ps |
+| Flat setup SS / hold FF | +26.0 / +4.0 ps | +26.0 / +9.4 ps |
+| Top power with tiles, storm, TT | 40.56 mW | 40.64 mW |
+| Clock power, tile / top own cells | 0.656 / 1.249 mW | 0.656 / 1.251 mW |
+| Mean `clk` arrival, all core registers, flat, SS | 281.1 ps | 287.1 ps (FF 193.1 ps) |
+| Skew, flat, SS / FF; hops SS / FF | 39.8 / 45.4; 34.7 / 20.8 ps | 42.6 / 38.5; 36.8 / 20.5 ps |
+| Static IR at 1.25 x storm, levels added, VDD / VDD_RING / VSS | 1.52 / 1.76 / 2.08% (by hand) | 1.52 / 1.76 / 2.07% (`make check-storm-ir`) |
+| Worst data slew, tile / top | 307.6 / 275.5 ps | 307.6 / 285.4 ps |
+| Top cell area | 1,326.3 um2 | 1,337.9 um2 |
 
 ## Release 1.1: scripted clock trees (signed off)
 
@@ -90,7 +126,7 @@ commit.
 | Channels | at most 12 um | 5.4 um | check_targets |
 | SLVT share | at most 32% a level | 1.1% (tile), 0.8% (top) | check_targets |
 | Static IR drop | 0.6% tile, 1.8% top, at storm power | tile 0.18% VDD, 0.20% VSS; top 1.25% VDD, 1.15% VDD_RING, 1.71% VSS | sign-off, both levels |
-| IR at 1.25 x storm | 3% for both levels added | added: 1.56% VDD, 1.67% VDD_RING, 2.13% VSS | ir_storm_scaled on both sign-off runs |
+| IR at 1.25 x storm | 3% for both levels added | added: 1.56% VDD, 1.67% VDD_RING, 2.13% VSS | scripts/ir_storm_scaled.py, run by hand on rel2's two sign-off runs (run rel15 runs it in `make signoff`, section above) |
 | DRC | no class of error beyond a stock block's | none beyond the stock-block rules at either level (the top's deck ran on the 89 of 442 windows that the tool draws) | sign-off, both levels |
 | LVS | clean | pass at both levels (metal traced to cell pins) | sign-off, both levels |
 | Isolation | no always-on output unknown, no invalidation lost | 0 unknown samples, 0 of 1,911 invalidations lost, 0 early completions | power_cycle_xsim |
@@ -102,19 +138,22 @@ commit.
 
 ## Status
 
-Bombarral-IVH is **signed off** at release 1.1, commit a942e0e (run
-rel12): one `make signoff` from an empty build folder, on a clean checkout
-of that commit, gave SIGNOFF PASS for the tile (28 checks) and the top (30
-checks), the project checks (`make checks`) all passed, and `make views`
-built every hand-off view with its manifest. `signoff run --release` on the
-same build gave SIGNOFF PASS at both levels, with nothing open in the
-pending list (tb/pending is empty). runs/signoff.csv holds the figures
-written with `--record` on the build of run rel11 (commit faee603, the same
-tile and, at the top, the same flow but for the ECO's clock step), and
-rel12's record check found its figures within 2% of them at both levels.
+Bombarral-IVH is **signed off** at commit 897b3d4 (run rel15): one `make
+signoff` from an empty build folder, on a clean checkout of that commit,
+gave SIGNOFF PASS for the tile (28 checks) and the top (30 checks), the
+storm IR check (`make check-storm-ir`) and the project checks (`make
+checks`) all passed, and `make views` built every hand-off view with its
+manifest. The pending lists are empty (tb/pending, and no signoff/pending).
+runs/signoff.csv holds the figures written with `--record` on the build of
+run rel11 (commit faee603), and rel15's record check passed at both levels.
+No release has been tagged at 897b3d4, and `signoff run --release` was not
+run on rel15's build.
 
-Release 1.0, commit e8055bc (run rel2), with the stock clock trees, stays
-tagged `release-1.0`; its record is runs/release_1_0.rst.
+Release 1.1, commit a942e0e (run rel12), is tagged `release-1.1`, and
+release 1.0, commit e8055bc (run rel2), with the stock clock trees, is
+tagged `release-1.0`; their records are runs/release_1_1.rst and
+runs/release_1_0.rst. Both carry the register port handshake that the core
+reset cleared (section above).
 
 RTL freeze was declared at commit c49d1ae. Later changes to rtl/ name in
 their commit message the report, review or failing test that calls for them
@@ -149,21 +188,36 @@ Closed:
   SPEF, SDC of every mode and the UPF of both levels, checked against the
   final netlists, with a manifest; doc/l3_pin_order.rst is generated from
   the final top DEF and matches it, and doc/integration.rst holds the
-  integration notes; static IR at 1.25 times storm power, both levels added,
-  is at most 2.13% (VSS) against 3% in release 1.0 and 2.08% (VSS) in
-  release 1.1;
+  integration notes;
+- static IR at 1.25 times storm power, both levels added, judged in `make
+  signoff` on its own sign-off runs: at most 2.07% (VSS) against 3% in run
+  rel15 (2.13% in release 1.0 and 2.08% in release 1.1, both by hand);
+- the register port under `rst_n` alone: every access is carried out once
+  and its read data is never reloaded near its capture, checked by the
+  bench's sweep of `rst_n` against a read and two assertions in the port;
 - release 1.1's clock trees: every target of the release met in run rel12
   (section above), with the ECO's clock step judging the tile pins at SS
   and FF together.
 
 Open:
-- the narrowest figures of release 1.1: the tile's setup margin, +2.5 ps
+- the narrowest figures (run rel15): the tile's setup margin, +2.5 ps
   at SS on `tile_reset` to `u_agent_table.write_pointer[0]`, where four
   hold buffers for the port's -40 ps hold budget sit on the setup path;
-  the top's hold, +4.0 ps at FF on the L3 stage-1 scan path
-  (`u_l3_pipe.stage1[151]` to `stage1[179]`); the tile's worst data slew,
-  307.6 ps against 320 ps; and the top's DRC deck, which the tool runs on
-  a sample of 89 of the die's 442 windows;
+  the top's hold, +9.4 ps at FF on an L3 output-stage scan path
+  (`l3_out_data[150]` to `l3_out_data[122]`); the tile's worst data slew,
+  307.6 ps against 320 ps; the worst hop skew, 36.8 ps at SS on
+  `home_to_stop0` against 40 ps; and the top's DRC deck, which the tool
+  runs on a sample of 89 of the die's 442 windows;
+- the locked testbench powers up with `rst_n` and `cfg_rst_n` released
+  together after 8 `clk` cycles, earlier than the interface's power-up
+  order for the register port, and no gate-level run starts with the
+  request level up, the state that could carry out an access of its own;
+- the register port's assertions count accesses and request starts at
+  clock edges, so they judge a cycle of the other clock, not a setup or
+  hold window, and they run on the RTL alone;
+- the tile's ECO still routes on M6, where its root's 0.16 um wire lies;
+  the router could place a wire beside it as it did beside the top's
+  trunk in run rel14, though no tile sign-off has reported one;
 - the flow's clock tree and routing stages read the SDC before their
   parasitics, so their port budgets count from a register chosen without
   wires; only the ECO and the stage reports read the parasitics first;
@@ -186,7 +240,8 @@ the OpenROAD flow scripts' platform folder (`$FLOW_HOME/platforms/asap7`).
 | `make place` | both levels floorplanned and placed, with the tile's abstract views for the top |
 | `make final-tile final-top` | each level through its clock tree, routing, fill, GDS and SPEF (`DRT_END_ITER=N` caps detailed routing) |
 | `make eco-tile eco-top` | the ECO stage on a level's final database: repair on its extracted parasitics (at the top also the tile clock stages), routing of the changed nets, final files again |
-| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the project checks and the hand-off views; from an empty build folder on 8 threads, 165 minutes in run rel2 and 73 minutes in run rel12 |
+| `make signoff` | every level to GDS, each with its ECO stage (the top on the routed tile's views), both `signoff` runs, the storm IR check, the project checks and the hand-off views; from an empty build folder on 8 threads, 165 minutes in run rel2 and 68 minutes in run rel15 |
+| `make check-storm-ir` | the storm workload and the static IR of both levels added at 1.25 times storm power, on the two sign-off runs in build/signoff/ |
 | `make views` | the hand-off views of both levels under build/views with a manifest, and the L3 pin order compared with doc/l3_pin_order.rst |
 | `make checks` | the project's own checks (doc/checks.rst) on the final stage, or an earlier one with `CHECK_STAGE=3_place` |
 | `make check-upf` | the power intent of both levels read into OpenROAD and matched to the netlists |
