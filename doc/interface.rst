@@ -224,10 +224,10 @@ Acknowledge
 
 Acknowledge timeout
    An invalidation becomes the oldest delivered one at a stop at its link
-   transfer, or at the retire of the one before it. An acknowledge sampled
-   within 1023 edges of that edge is in time. If none is sampled by the
-   1024th edge, ``ACK_TIMEOUT[s]`` is set. The invalidation stays
-   outstanding.
+   transfer, or at the edge after the one that samples the acknowledge of the
+   one before it, whichever is later. An acknowledge sampled within 1023
+   edges of that edge is in time. If none is sampled by the 1024th edge,
+   ``ACK_TIMEOUT[s]`` is set. The invalidation stays outstanding.
 
 Match flag
    The match flag of invalidation B at stop s is 1 when an earlier
@@ -505,15 +505,16 @@ while the logic behind it is in reset: ``ingress_ready``,
 ``cfg_rst_n``
    Asynchronous input, synchronized in two ``cfg_clk`` stages. It must be at
    least 2 ``cfg_clk`` cycles low, so that one edge samples it cleanly. It
-   resets only the register port's handshake. No register, no power state
-   and no traffic changes. An access cut by it is either carried out once or
-   not at all. No request is taken before the fifth ``cfg_clk`` edge after
-   it rises, or the sixth when the synchronizer resolves late. From then on
-   the access timing holds. At power-up, ``rst_n`` must rise no earlier than
-   the fourth ``cfg_clk`` edge after ``cfg_rst_n`` falls, so that the
-   handshake is reset before the ``clk`` domain leaves reset. Otherwise the
-   handshake keeps its power-up state, which can carry out an access of its
-   own once ``rst_n`` has ended.
+   resets only the register port's handshake. No register, no power state and
+   no traffic changes. An access cut by it is either carried out once or not
+   at all. A request raised before the fifth ``cfg_clk`` edge after it rises
+   is taken at that edge, or up to two edges later when the acknowledge of an
+   access cut by it is still crossing or a synchronizer resolves late. From
+   the seventh edge on the access timing holds. At power-up, ``rst_n`` must
+   rise no earlier than the fourth ``cfg_clk`` edge after ``cfg_rst_n``
+   falls, so that the handshake is reset before the ``clk`` domain leaves
+   reset. Otherwise the handshake keeps its power-up state, which can carry
+   out an access of its own once ``rst_n`` has ended.
 
 ``tile_reset``
    Internal, from the power controller: asserted while the ``clk`` domain

@@ -244,8 +244,7 @@ into the interface.
   A releasable token re-enters at the latest at the first such cycle once
   its window has started, so at most 7 x 16 = 112 such cycles pass. In
   plain cycles there is no bound while a downstream stop is held up by its
-  own agent, because nothing on the ring moves then. The row "A released token and traffic on
-  a full ring" should say so instead of "whatever the acknowledge pattern".
+  own agent, because nothing on the ring moves then.
 - "Outstanding" in the sequence order rule means the span from the oldest
   number or stamp still in use (queued syncs and the token in flight
   included) to the newest number. Invalidations that pass a parked token

@@ -1396,6 +1396,9 @@ module ivh_tb;
     completion_ready = 1'b1;
     agents_fast();
     tick(8);
+    // rst_n no earlier than the fourth cfg_clk edge after cfg_rst_n fell, so that the handshake is reset first
+    repeat (4) @(posedge cfg_clk);
+    tick();
     #0.23;
     cfg_rst_n = 1'b1;
     rst_n = 1'b1;

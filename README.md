@@ -208,10 +208,6 @@ Open:
   307.6 ps against 320 ps; the worst hop skew, 36.8 ps at SS on
   `home_to_stop0` against 40 ps; and the top's DRC deck, which the tool
   runs on a sample of 89 of the die's 442 windows;
-- the locked testbench powers up with `rst_n` and `cfg_rst_n` released
-  together after 8 `clk` cycles, earlier than the interface's power-up
-  order for the register port, and no gate-level run starts with the
-  request level up, the state that could carry out an access of its own;
 - the register port's assertions count accesses and request starts at
   clock edges, so they judge a cycle of the other clock, not a setup or
   hold window, and they run on the RTL alone;
