@@ -637,3 +637,25 @@ for information only. Area is the standard-cell area without taps or fill.
      - 0
      - 1337.9
      - register_port_reset
+   * - dev16
+     - 73913fe
+     - tile
+     - signoff run on rel15's build (same RTL and layout) with the locked bench's new power-up order; SIGNOFF PASS (28 checks), bench 14 of 14, gate-level 22 of 22, power 3.910 mW
+     - +2.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 2190.1
+     - register_port_reset
+   * - dev16
+     - 73913fe
+     - top
+     - signoff run on rel15's build with the locked bench's new power-up order; SIGNOFF PASS (30 checks), bench 15 of 15, gate-level 22 of 22, mutants 29 of 30 and 20 of 20, power 40.66 mW; check-storm-ir on the two runs passed (added 1.53 / 1.76 / 2.08%)
+     - +46.2
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1337.9
+     - register_port_reset

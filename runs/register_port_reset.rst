@@ -169,3 +169,29 @@ What failed or went unchecked
 - The tile's ECO still routes on M6, where its root's 0.16 um wire lies.
   No tile sign-off has reported a marker there, but the same router
   weakness could place a wire beside it.
+
+Power-up order in the locked testbench (run dev16)
+--------------------------------------------------
+
+The locked testbench's ``power_on`` now holds ``rst_n`` until the fourth
+``cfg_clk`` edge after ``cfg_rst_n`` falls, the interface's power-up order;
+before, it released both resets after 8 ``clk`` cycles (first item above).
+With that order ``cfg_rst_n`` lowers the request level, and the level passes
+the ``clk`` synchronizer, before the ``clk`` domain leaves reset
+(Bombarral-IVH plan, section Register port). This follows from the port's
+design; no run was made that starts with the request level up. Commit
+73913fe takes the new bench and changes no RTL. Run dev16 was ``signoff
+run`` at both levels at that commit on rel15's build:
+
+- tile: SIGNOFF PASS (28 checks): bench 14 of 14, gate-level 22 of 22,
+  setup +2.5 ps, hold +9.6 ps, 3.910 mW (3.930 mW in rel15, from the new
+  bench's activity);
+- top: SIGNOFF PASS (30 checks): bench 15 of 15, gate-level 22 of 22,
+  100% lines and branches, mutants 29 of 30 and 20 of 20, setup +46.2 ps,
+  hold +9.4 ps, 40.66 mW with the tiles;
+- ``make check-storm-ir`` on those two runs: storm workload confirmed,
+  added IR at 1.25 x storm 1.53 / 1.76 / 2.08% (VDD / VDD_RING / VSS).
+
+``make checks`` and ``make views`` do not read the testbench and were not
+run again.
+

@@ -149,6 +149,16 @@ run rel11 (commit faee603), and rel15's record check passed at both levels.
 No release has been tagged at 897b3d4, and `signoff run --release` was not
 run on rel15's build.
 
+Commit 73913fe changes no RTL: it corrects two statements of the
+interface and takes the locked testbench, whose power-up now holds `rst_n`
+until the fourth `cfg_clk` edge after `cfg_rst_n` falls. Run dev16 ran
+`signoff run` at both levels at that commit on rel15's build: SIGNOFF PASS
+for the tile (28 checks) and the top (30 checks), with 15 of 15 bench runs
+and 22 of 22 gate-level runs at the top, and storm power of 3.910 mW a
+tile and 40.66 mW for the top from the new bench's activity. `make
+check-storm-ir` on those two runs passed (1.53 / 1.76 / 2.08% added at
+1.25 x storm).
+
 Release 1.1, commit a942e0e (run rel12), is tagged `release-1.1`, and
 release 1.0, commit e8055bc (run rel2), with the stock clock trees, is
 tagged `release-1.0`; their records are runs/release_1_1.rst and
